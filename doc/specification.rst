@@ -1,0 +1,495 @@
+Majuro-ADT specification
+========================
+
+Majuro-ADT is the anomaly-detection trigger engine of the Level-1 global trigger
+ASIC. Every LHC crossing (40.079 MHz) it takes the 16 objects that the object
+sorter sends from the west, runs them through a 48-24-16-8 INT8 autoencoder
+encoder, sums the squared latent means into an 18-bit anomaly score, and sends
+eight prescaled algorithm bits, the score and the crossing number to the
+decision logic in the east. It is one flat ASAP7 hard macro, ``majuro_adt``,
+with eight 256 x 64 weight SRAMs (``fakeram_256x64``).
+
+The ports, the register map and the ring frame are in the Majuro-ADT interface
+document. This document gives the function, the schedule, the arithmetic and
+the physical plan.
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 0.891 ns (1.122 GHz)
+     - core; 28 cycles per crossing
+   * - ``ring_clk``
+     - 20 ns (50 MHz) or slower
+     - parameter ring, asynchronous to ``clk``
+   * - both, mode ``shift``
+     - 10 ns
+     - scan shift, ``scan_en`` = 1 and ``scan_mode`` = 1
+
+The two clocks are asynchronous. The only signals that cross between them are
+the ring request, the acknowledge with its result and status, the held command
+word, and the core's reset state. Each crossing is either a two-flop
+synchronizer (``adt_sync``) or data that is held stable while a synchronized
+qualifier is high, and each has a maximum delay of one core period.
+
+Function
+--------
+
+Objects and features
+~~~~~~~~~~~~~~~~~~~~
+
+A crossing carries 16 objects in four beats. Beat *k* carries objects
+4\ *k* to 4\ *k*\ +3 in its slots 0 to 3: beat 0 the four muons, beat 1 the
+four e/gamma, beat 2 jets 0 to 3 and beat 3 jets 4 to 6 and the missing ET
+(whose eta is sent as 0). Each object has a 12-bit unsigned pT, a 9-bit signed
+eta and an 8-bit unsigned phi. An object with pT = 0 is absent.
+
+The 48 features are numbered *f* = 12\ *k* + 3\ *s* + *t*, for beat *k*,
+slot *s* and field *t* (0 pT, 1 eta, 2 phi). The normalizer turns each field
+*x* of a present object into the INT8 feature
+
+    F[f] = sat8((x - OFFSET[f]) >>> SHIFT[f])
+
+where ``x`` is taken as a signed 14-bit value, ``OFFSET`` is a signed 13-bit
+parameter, ``SHIFT`` is 0 to 15, ``>>>`` is an arithmetic right shift (it
+rounds towards minus infinity) and ``sat8`` clamps to -128 to 127. All three
+features of an absent object are 0, and so are the features of objects whose
+beat did not arrive.
+
+Network
+~~~~~~~
+
+The encoder has three fully connected layers. Each output neuron *n* of a
+layer is
+
+    acc = sum over i of W[n][i] * A[i]          (24-bit two's complement)
+    v   = acc + sext(BIAS[n])
+    v   = (v + 2^(s-1)) >>> s   if s > 0,  v if s = 0     (round half up)
+    v   = max(v, 0)             on layers 1 and 2 (ReLU)
+    out = sat8(v)
+
+with *s* the layer's requantization shift (0 to 23). Weights and activations
+are signed INT8, products signed 16-bit, the sum of eight products a signed
+19-bit chunk sum. The accumulator cannot overflow: 48 x 16384 plus the bias
+and the rounding term stays below 2^23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Inputs
+     - Outputs
+     - Groups x chunks
+     - Issue cycles
+   * - 1
+     - 48 features F
+     - 24 (H1), ReLU
+     - 3 x 6
+     - 18
+   * - 2
+     - 24 (H1)
+     - 16 (H2), ReLU
+     - 2 x 3
+     - 6
+   * - 3
+     - 16 (H2)
+     - 8 latent means L, signed
+     - 1 x 2
+     - 2
+
+The array has eight columns. Column *j* computes output neuron 8\ *g* + *j*
+of group *g*, eight inputs (one chunk *c*) per cycle. Its SRAM holds, for model
+slot *m*, the weights of chunk *c* for group *g* in one 64-bit word, byte *i*
+(bits 8\ *i*\ +7 to 8\ *i*) being the weight from input 8\ *c* + *i*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Word of column *j*
+   * - 1
+     - 32\ *m* + 6\ *g* + *c*  (*g* 0 to 2, *c* 0 to 5)
+   * - 2
+     - 32\ *m* + 18 + 3\ *g* + *c*  (*g* 0 to 1, *c* 0 to 2)
+   * - 3
+     - 32\ *m* + 24 + *c*  (*c* 0 to 1)
+
+Words 32\ *m* + 26 to 32\ *m* + 31 are not read. Eight model slots fit in the
+256 words; ``MODEL_SLOT`` selects the active one. Biases and the three shifts
+are registers for the active model only.
+
+Score and algorithm bits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The score is the sum of the squares of the eight latent means, at most
+8 x 16384 = 131072, so it fits in 18 bits. For each algorithm bit *i* (0 to 7)
+the event passes when ``score > THRESHOLD[i]`` (18-bit unsigned). Each bit has
+a 16-bit prescale counter ``C[i]``. On a filled crossing:
+
+* ``PRESCALE[i]`` = 0: the bit is 0 and ``C[i]`` is unchanged.
+* passing and ``C[i]`` = ``PRESCALE[i]`` - 1: the bit is 1 and ``C[i]`` returns to 0.
+* passing otherwise: the bit is 0 and ``C[i]`` counts up by one.
+* not passing: the bit is 0 and ``C[i]`` is unchanged.
+
+A prescale of 1 therefore passes every passing event, and 65535 one in 65535.
+A core reset and a write of ``PRESCALE[i]`` clear ``C[i]``. On an empty crossing
+the score and the bits are 0 and no counter moves, and an event that is dropped
+before its output moves no counter either.
+
+Frame schedule
+--------------
+
+Frames and the crossing counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle numbers in this document count ``clk`` cycles at the ports: the cycle in
+which ``west_strobe`` is high is cycle 0 of its crossing, and frame cycle *f*
+of a frame is the cycle *f* after the one that started it (0 to 27).
+
+After a core reset the frame counter is stopped. The first strobe starts it;
+from then on it counts 0 to 27 and wraps. A frame starts in a cycle that has a
+strobe, or at a wrap of the frame counter to 0 without a strobe. The crossing
+counter (0 to 3563) gives each frame its crossing number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame start
+     - Crossing number
+     - Sticky status
+   * - first strobe after reset
+     - 0, or ``CROSSING_OFFSET`` with ``west_orbit``
+     - none
+   * - strobe at frame cycle 0 (on time)
+     - previous + 1 (3563 wraps to 0)
+     - none
+   * - wrap to frame cycle 0 without a strobe
+     - previous + 1
+     - ``STROBE_MISSING``
+   * - strobe at frame cycles 1 to 13 of a frame that a wrap started (late)
+     - unchanged (the same crossing)
+     - ``STROBE_MISALIGNED``
+   * - strobe at any other frame cycle (early or extra)
+     - previous + 1
+     - ``STROBE_MISALIGNED``
+
+A strobe with ``west_orbit`` loads ``CROSSING_OFFSET`` in place of the number
+in the table. If the counter would have taken another value, ``ORBIT_ERROR``
+is set. An offset of 0 thus expects the marker when the counter wraps to 0,
+and an offset *k* expects it at *k*. Offsets above 3563 count on to 4095 and
+wrap to 0; do not write them.
+
+A strobe at a frame cycle other than 0 realigns the frame counter to it and
+drops every event in flight whose ``east_valid`` would come in cycle *c* + 3 or
+later, *c* being the strobe's cycle. Dropped events give no ``east_valid``, and
+``EVENTS_DROPPED`` is set if one was dropped. A missing strobe drops nothing.
+
+Run, capture and events
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL.run`` is written over the ring. Capture is controlled at each frame
+start, by the value of ``run`` in that cycle:
+
+* ``run`` = 1 and a strobe: capture starts or goes on, and the frame carries a
+  new event, filled as ``west_filled`` says.
+* ``run`` = 1, a wrap without strobe and capture on: the frame carries a new,
+  empty event.
+* ``run`` = 1, a wrap and capture off: no event (capture only starts at a strobe).
+* ``run`` = 0: capture stops and the frame carries no event, whether a strobe or
+  a wrap started it.
+
+Every event gets exactly one ``east_valid``, in cycle 69 of its frame, unless a
+realigning strobe drops it. ``east_crossing`` gives the frame's crossing number.
+An empty event (``west_filled`` = 0 or a missing strobe) reads no SRAM word and
+enables no array register. It still gives ``east_valid``, with score and bits 0.
+
+The engine is drained (``STATUS.DRAINED`` = 1) when ``run`` is 0, capture is off
+and no event is in flight. After ``run`` is cleared in frame *N*, the next frame
+start stops capture and events *N*, *N*-1 and *N*-2 are output in the next two
+frames, so the engine drains within three crossings whether or not strobes keep
+coming. Parameter, model-slot and SRAM writes, and SRAM reads, are accepted only
+when the engine is drained.
+
+Beats
+~~~~~
+
+In a frame that carries an event, the beat window is frame cycles 0 to 7. Valid
+beats (``west_valid`` = 1) in the window are numbered 0 to 3 in the order they
+arrive, so gaps are allowed and beat 0 normally comes with the strobe. These
+set ``BEAT_ERROR`` and are handled as shown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Handling
+   * - a fifth or later valid beat in the window (extra)
+     - ignored
+   * - a valid beat at frame cycles 8 to 27 (late)
+     - ignored
+   * - fewer than four beats in the window (missing)
+     - the missing objects are absent
+   * - a valid beat in a frame that a wrap started
+     - ignored
+
+The window is judged at the end of frame cycle 7, so a realigning strobe that
+cuts it short raises no missing-beat error for the dropped event. Beats in
+frames without an event are ignored and raise no error. Beats of an empty event
+are checked for the first, second and fourth cases but not used, and an empty
+event never raises the missing-beat error, because the sorter sends no beats
+for it.
+
+Pipeline
+~~~~~~~~
+
+The array issues one SRAM read and one activation chunk per cycle. Each frame
+holds layer 1 of its own event *N*, layer 2 of event *N*-1 and layer 3 of event
+*N*-2, so no layer waits for the one before it. Frame cycles below are counted
+from the frame start; the array works one cycle behind the ports, because the
+strobe is first registered at the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame cycles (port)
+     - Array issue
+     - Activations read
+   * - 1 to 2
+     - layer 3 of event *N*-2, chunk 0 then 1
+     - H2
+   * - 3 to 4
+     - none (array clock gated)
+     - none
+   * - 5 to 10
+     - layer 2 of event *N*-1: c0g0, c0g1, c1g0, c1g1, c2g0, c2g1
+     - H1
+   * - 11 to 27, 0 of next
+     - layer 1 of event *N*: g0c0 to g0c5, g1c0 to g1c5, g2c0 to g2c5
+     - feature buffer
+
+Layer 2 runs chunk-major and alternates two accumulators per column, one for
+each group. For an issue in cycle *t*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register loaded at the end of cycle
+     - Contents
+   * - *t*
+     - SRAM address (inside the macro); broadcast register with the chunk and
+       its eight zero flags
+   * - *t* + 1
+     - weight register at the SRAM edge; each column's copy of the chunk
+   * - *t* + 2
+     - eight products
+   * - *t* + 3
+     - chunk sum (adder tree)
+   * - *t* + 4
+     - accumulator (loads the sum on the first chunk, adds it after)
+   * - *t* + 5
+     - requantizer stage 1: bias and rounding term added
+   * - *t* + 6
+     - requantizer stage 2: shift, ReLU, saturation; written to H1, H2 or the
+       latent register
+
+The depth from issue to write is 6 cycles. The last layer-1 issue (port cycle
+28 of its frame, frame cycle 0 of the next) writes H1 group 2 at the end of
+frame cycle 6, and layer 2 reads that chunk at frame cycle 9. Layer 3 of
+event *N* issues in cycles 57 and 58 after its strobe, and the latent means
+are written at the end of cycle 64.
+
+Score pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of cycle (from the strobe)
+     - Register
+   * - 0
+     - strobe, flags and beat 0 at the west edge
+   * - 2
+     - beat 0 normalized into the feature buffer
+   * - 64
+     - latent means
+   * - 65
+     - eight squares
+   * - 66
+     - 18-bit score
+   * - 67
+     - eight comparisons
+   * - 68
+     - prescale counters and the east output registers
+
+``east_valid`` is therefore high in cycle 69 after the strobe, for every event,
+whatever cycles its beats arrived in. The latency from the first beat to the
+algorithm bits is 69 cycles (61.5 ns), within the required 84, with no spread.
+The engine scores one crossing every 28 cycles at full load.
+
+Zero operands and empty crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each issue carries its valid bit and the eight zero flags of its chunk down an
+enable pipeline, one copy per column. The registers of stage *k* are clocked
+only when that issue's bits, delayed by *k* cycles, enable them:
+
+* weight register row *i* and activation copy row *i*: valid and activation
+  byte *i* nonzero;
+* product row *i*: the same, one cycle later; a held product is masked by its
+  zero flag before the adder tree;
+* sum, accumulator and requantizer: valid.
+
+An empty event makes all its issues invalid, so the array is quiet for empty
+crossings and for absent objects and ReLU zeros. Gating follows the issue, not
+the frame cycle, so the tail of one layer is never frozen by the gating of the
+next slot.
+
+Control, modes and errors
+-------------------------
+
+Ring commands
+~~~~~~~~~~~~~
+
+Parameters and weights are loaded over a daisy-chained register ring on
+``ring_clk``. The frame format, the register map, the status codes and the
+handshake are in the interface document. The ring side (``adt_ring``) holds a
+96-bit shift register and a holding register. ``ring_update`` copies the frame
+to the holding register and raises a four-phase request. The core
+(``adt_config``) takes the held word when its synchronized request rises,
+carries out the command, and raises its acknowledge with the result and status
+held in core registers. The ring side loads them into the shift register only
+while ``ring_shift`` is low.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously into its own synchronizer
+(``adt_reset_sync``: two flops with an asynchronous clear, then two plain flops
+on the same clock). Only the two synchronizer flops have an asynchronous clear.
+All other logic is reset synchronously from the last plain flop, so the reset
+also asserts on a clock edge and cannot catch a register bank half way through
+a load. With ``scan_mode`` = 1 the internal reset follows the reset port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum low time
+   * - ``rst_n``
+     - run, parameters, model slot, offset, sticky status, frame and crossing
+       counters, events in flight, prescale counters, east outputs, the
+       acknowledge and the core's command state
+     - SRAM contents, the core's result and status registers
+     - 80 ns and 8 ``clk`` cycles, with both clocks running
+   * - ``ring_rst_n``
+     - shift register (``ring_out`` = 0), request, refused flag
+     - holding register
+     - 4 ``ring_clk`` cycles (80 ns at 50 MHz), with ``clk`` running
+
+A reset acts from the third rising edge of its clock after the port falls, and
+the logic leaves reset with the fourth rising edge after the port rises. The
+first ``west_strobe`` that the core acts on is sampled at the fifth rising
+``clk`` edge after ``rst_n`` rises, and the first ``ring_shift`` or
+``ring_update`` at the fifth ``ring_clk`` edge after ``ring_rst_n`` rises.
+
+The core reset's minimum covers the ring side: it must see the core's reset
+state through its synchronizer to answer ``IN_RESET``, and the acknowledge must
+fall on the ring side before the core can raise it again. The ring reset's
+minimum lets the core see the request fall and drop its acknowledge, so the
+ring side never sees a stale acknowledge after its reset.
+
+A request that the ring side raised before a core reset is still high after
+it, so the core carries it out once it leaves reset. If the core had already
+acknowledged it, it is carried out a second time with the same effect, except
+that a parameter written before the reset is cleared by the reset and written
+again. A request caught by a ring reset has been high for at least one
+``ring_clk`` cycle, so a running core has taken it and carries it out; its
+result is not returned. If the core is in reset at the same time, the request
+is lost. In both cases you should read the addressed register or word back.
+Until the lost transfer's acknowledge has fallen, a new ``ring_update`` is
+refused with ``BUSY``.
+
+Scan
+~~~~
+
+Sixteen scan chains are stitched after placement: chains 0 to 14 on ``clk`` and
+chain 15 on ``ring_clk``, with no chain mixing clocks, so no lockup latch is
+needed. The reset synchronizer flops are not scanned, and no chain ends on a
+synchronizer's first stage. With ``scan_en`` = 1 every clock gate passes the
+clock and the SRAMs' ``ce_in`` and ``we_in`` are held low, so shifting never
+writes or reads a weight. In the RTL ``scan_out`` is 0.
+
+Workloads
+---------
+
+The testbench drives three workloads for throughput and power. Each runs with
+``run`` = 1 and a strobe every 28 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Filled crossings
+   * - full
+     - every crossing
+   * - fill
+     - trains of 36 filled and 14 empty crossings (72%)
+   * - idle
+     - none (strobes and clocks running, no beats)
+
+A filled crossing draws its objects from one event mix. Each count is taken
+from a 16-entry table by a uniform 4-bit index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Objects
+     - Table of counts
+   * - muons (beat 0)
+     - 0 0 0 0 0 0 0 0 0 1 1 1 1 2 2 3
+   * - e/gamma (beat 1)
+     - 0 0 0 0 1 1 1 1 1 2 2 2 3 3 4 4
+   * - jets (beats 2 and 3)
+     - 1 2 2 3 3 3 4 4 4 4 5 5 5 6 6 7
+   * - missing ET
+     - always 1
+
+Present objects fill the lowest slots of their type. A present object has
+pT = 1 + ((a x b) >> 2) with *a* and *b* uniform in 0 to 63, so the spectrum
+falls steeply, eta uniform in -200 to 200 and phi uniform in 0 to 255. Absent
+slots are all zero. An empty crossing sends no beats.
+
+Floorplan
+---------
+
+The trial synthesis sets the die, and the run record of the first placement
+gives its figures. The plan below derives the sizes from the architecture
+estimate, about 47,000 cells of about 7,500 um2 and eight SRAMs of
+16.72 x 42 um (5,617 um2 in all).
+
+* The core is sized for 54% utilization of cells and SRAMs, about 24,000 um2,
+  with an aspect of about 2:1 and the long side east-west.
+* The eight SRAMs form one row along the south core edge, in back-to-back pairs
+  oriented MX and R180. Each pair's pin edges face a logic channel of about
+  10 um, and ``rd_out`` lies at the upper end of the pin edge, next to the array.
+* Column *j* sits in the slice above and beside SRAM *j*, weight registers at
+  the pin edge and multipliers above them.
+* The broadcast register, H1, H2 and the sequencer lie in a band across the
+  upper middle of the array, with a copy register for each column.
+* The west band holds the capture registers, the normalizer and the feature
+  buffer; the east band holds the score unit and the east output registers.
+  Configuration and the ring side sit at the north-west, under their pins.
+* Signals use M1 to M7. Power uses M1 and M2 followpin rails and M8 and M9
+  straps. M8, the SRAMs' M4 supply bars and the rails all run east-west, so
+  only M9 (vertical) reaches down to them, through via stacks. Two M9 straps
+  per net cross each SRAM, and M8 straps tie the M9 straps together. The block
+  is fed at its M9 pins, and the static drop limit is 3% per rail with 3.5 mW
+  per SRAM.
