@@ -260,21 +260,25 @@ Handshake
    * - the request has fallen but the acknowledge is still seen high
      - refused: done = 1, refused = 1 and status ``BUSY`` are written into the
        register at once; the other bits stay as shifted in
-   * - the core is in reset and no request is high
+   * - the core is in reset, no request is high and no acknowledge is seen
      - refused: done = 1, refused = 1 and status ``IN_RESET`` at once
 
-The core takes the held word about three ``clk`` cycles after the request
-rises, carries out the command, and raises its acknowledge. At the first
-``ring_clk`` edge where the ring side sees the acknowledge and ``ring_shift`` is
-low, it loads the result frame (the data of the result, the held address and
+The rows are taken in this order, so an update while the core is in reset and
+the acknowledge is still seen high is answered ``BUSY``. The core takes the held
+word about three ``clk`` cycles after the request rises, carries out the
+command, and raises its acknowledge. The ring side takes the acknowledge only
+after two samples of it with no core reset seen, so that a core reset right
+after an update cannot make it load a stale result. At the first ``ring_clk``
+edge after that where ``ring_shift`` is low, it loads the result frame (the data of the result, the held address and
 command, done = 1, refused = the refused flag, the status code) and drops the
 request, and it clears the refused flag. The core then drops its acknowledge,
 and the transfer is closed when the ring side sees it low. The result is never
 loaded while ``ring_shift`` is high, so a stream that passes through the node
 is never disturbed, even during a long core reset.
 
-A command takes about 6 ``ring_clk`` cycles from ``ring_update`` to the result
-load, and the transfer closes about 3 cycles later. Because every frame that
+A command takes 4 ``ring_clk`` cycles from ``ring_update`` to the result load
+when ``ring_shift`` stays low, and the transfer closes about 3 cycles later.
+An update in the first two cycles after the load is answered ``BUSY``. Because every frame that
 you shift in carries done = 0, you should poll: shift 96 bits (the next
 command, or an all-zero frame) and look at the frame that comes out. Until done
 is 1 the command has not finished; pulse ``ring_update`` for a new command only
@@ -312,8 +316,10 @@ Status codes
      - ``IN_RESET``
      - ``ring_update`` refused while the core was in reset
 
-A write returns its own data in the data field. Codes 0 to 3 come from the core
-with a result load, codes 4 and 5 from the ring side at once.
+A write, and a command refused with ``BAD_COMMAND``, return the data field as
+sent. A read refused with ``BAD_ADDRESS`` or ``RUNNING`` returns 0. Codes 0 to 3
+come from the core with a result load, codes 4 and 5 from the ring side at once.
+A ``STATUS`` or ``CONTROL`` write is never refused with ``RUNNING``.
 
 Register map
 ~~~~~~~~~~~~
@@ -436,7 +442,7 @@ latent mean *j*. Every other address answers ``BAD_ADDRESS``.
    * - 12
      - ``EVENTS_DROPPED``
      - sticky
-     - a realigning strobe dropped an event in flight
+     - a realigning strobe dropped an event in flight, filled or empty
 
 A write to ``STATUS`` clears each sticky bit whose data bit is 1; if the same
 condition sets the bit in that cycle, it stays set.

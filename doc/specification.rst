@@ -188,7 +188,11 @@ wrap to 0; do not write them.
 A strobe at a frame cycle other than 0 realigns the frame counter to it and
 drops every event in flight whose ``east_valid`` would come in cycle *c* + 3 or
 later, *c* being the strobe's cycle. Dropped events give no ``east_valid``, and
-``EVENTS_DROPPED`` is set if one was dropped. A missing strobe drops nothing.
+``EVENTS_DROPPED`` is set if one was dropped, filled or empty. A missing strobe
+drops nothing. Note that the array issue of the strobe's own cycle still follows
+the old frame, because the strobe is first registered at the west edge. It may
+read one weight word for an event that is being dropped, which writes nothing
+that a later event uses.
 
 Run, capture and events
 ~~~~~~~~~~~~~~~~~~~~~~~
