@@ -1,0 +1,88 @@
+# Majuro-ADT scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagate once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift mode
+# Hold the shift enable high, so that every scan flop takes SI and no SRAM is accessed.
+set_case_analysis 1 [get_ports scan_en]
+# Hold the test mode high, so that the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Widen the SRAM's arcs to 10% because its view is typical-only and is
+# used unchanged at the slow and fast corners.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# clk: west and east ports, 40% of the period
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 4000 [get_ports west_*]
+set_input_delay {*}$core -min 0 [get_ports west_*]
+set_output_delay {*}$core -max 4000 [get_ports east_*]
+set_output_delay {*}$core -min 0 [get_ports east_*]
+
+# clk: scan chains 0 to 14 and the scan controls, 40% of the period
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 4000 [concat $core_scan_in [get_ports {scan_en scan_mode}]]
+set_input_delay {*}$core -min 0 [concat $core_scan_in [get_ports {scan_en scan_mode}]]
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# ring_clk: parameter ring, 40% of the period
+set ring [at_mean_arrival ring_clk]
+set_input_delay {*}$ring -max 4000 [get_ports {ring_in ring_shift ring_update}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in ring_shift ring_update}]
+set_output_delay {*}$ring -max 4000 [get_ports ring_out]
+set_output_delay {*}$ring -min 0 [get_ports ring_out]
+
+# ring_clk: scan chain 15, 40% of the period
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
+
+# Resets
+# Both resets are asynchronous, so their input delay names no clock. The
+# bounds below time them instead.
+set_input_delay 0 [get_ports {rst_n ring_rst_n}]
+
+# Bound the resets to one core period. With the synchronizers bypassed they
+# reach every register's synchronous reset directly.
+set_max_delay 891 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Drop hold on the resets, because they are asynchronous to both clocks.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Bound each clock crossing to one core period, as in functional mode. No
+# scan chain mixes the clocks, so only the functional crossings remain.
+set_max_delay 891 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Bound the crossings from the ring side likewise, for the same reason.
+set_max_delay 891 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Drop hold between the asynchronous clocks, which have no fixed phase.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Drop hold from the ring side likewise.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
