@@ -71,3 +71,18 @@ signoff-run:
 
 measure: reset-x shares-synth shares-final
 	DESIGN_FILE=$(FINAL) MAX_UTILIZATION=0.75 openroad -no_init -threads 1 -exit scripts/utilization.tcl
+
+# Hand-off views, one corner per session
+ORFS_PRINT = $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
+SRAM_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+handoff:
+	mkdir -p build/handoff
+	cp $(RESULTS)/6_final.gds build/handoff/majuro_adt.gds
+	set -e; shared=1; for pair in slow:WC typical:TC fast:BC; do \
+	    libs="$$($(ORFS_PRINT) print-$${pair#*:}_NLDM_LIB_FILES | sed 's/^[^:]*: //') $(SRAM_LIB)"; \
+	    FINAL_ODB=$(FINAL) HANDOFF_DIR=build/handoff VIEW_CORNER=$${pair%%:*} LIB_FILES="$$libs" \
+	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SDC_FILE=flow/constraints/majuro_adt_func.sdc \
+	    WRITE_SHARED=$$shared openroad -no_init -threads 4 -exit scripts/handoff.tcl; shared=0; \
+	done
+	ls -l build/handoff

@@ -543,9 +543,12 @@ module majuro_adt_tb;
   logic [11:0] held_crossing = '0;
   bit          resync_east = 1'b0;
 
-  // Reset requests from the tests, applied at the next clk falling edge
+  // Reset and test mode requests from the tests, applied at the next clk falling edge
   bit          core_reset_hold = 1'b1;
   int          core_reset_left = 0;
+  longint      core_reset_from = -1;
+  longint      core_reset_until = -1;
+  bit          scan_mode_request = 1'b0;
 
   // Read windows of the ring commands
   bit          window_open = 1'b0;
@@ -709,12 +712,12 @@ module majuro_adt_tb;
     logic [7:0] algo;
     event_t item;
 
-    // Reset synchronizer: asynchronous clear, two more flops
+    // Reset synchronizer: asynchronous clear, two more flops, bypassed in test mode
     if (!rst_n) begin
       core_sync[0] = 1'b0;
       core_sync[1] = 1'b0;
     end
-    in_reset = !core_sync[3];
+    in_reset = scan_mode ? !rst_n : !core_sync[3];
     core_sync[3] = core_sync[2];
     core_sync[2] = core_sync[1];
     if (rst_n) begin
@@ -998,8 +1001,9 @@ module majuro_adt_tb;
   always @(negedge clk) begin
     check_east();
 
-    rst_n = !(core_reset_hold || core_reset_left > 0);
+    rst_n = !(core_reset_hold || core_reset_left > 0 || (cycle >= core_reset_from && cycle < core_reset_until));
     if (core_reset_left > 0) core_reset_left--;
+    scan_mode = scan_mode_request;
 
     keepalive_step();
     if (strobe_plan.exists(cycle)) begin
@@ -1030,6 +1034,16 @@ module majuro_adt_tb;
   // ---------------------------------------------------------------------------
   // Ring side monitor
 
+  // Check that the power window sees an idle ring at 20 ns
+  realtime ring_rise_time = 0.0;
+  always @(posedge ring_clk) begin
+    if (power_from_ns > 0.0 && power_to_ns == 0.0 &&
+        ($realtime - ring_rise_time < 19.999 || ring_shift || ring_update))
+      fail($sformatf("testbench: ring_clk period %0.3f ns, shift %b, update %b in the power window",
+                     $realtime - ring_rise_time, ring_shift, ring_update));
+    ring_rise_time = $realtime;
+  end
+
   bit ring_sync [4] = '{0, 0, 0, 0};
   bit ring_in_reset = 1'b1;
   bit ring_zero_expected = 1'b0;
@@ -1040,7 +1054,7 @@ module majuro_adt_tb;
       ring_sync[0] = 1'b0;
       ring_sync[1] = 1'b0;
     end
-    ring_in_reset = !ring_sync[3];
+    ring_in_reset = scan_mode ? !ring_rst_n : !ring_sync[3];
     ring_sync[3] = ring_sync[2];
     ring_sync[2] = ring_sync[1];
     if (ring_rst_n) begin
@@ -1403,6 +1417,14 @@ module majuro_adt_tb;
     result = operation_result;
   endtask
 
+  // Change the ring_clk period between operations, with no transfer open. The
+  // new period starts with the next clock phase, so no phase is shorter than 1.1 ns.
+  task automatic set_ring_period(real ns);
+    idle_ring(1);
+    ring_period_ns = ns;
+    idle_ring(2);
+  endtask
+
   task automatic read_back_value(input logic [15:0] address, output logic [63:0] data);
     ring_operation(OPERATION_READ_BACK, frame_of(COMMAND_READ, address, '0), '0, 0);
     data = operation_result[63:0];
@@ -1462,6 +1484,7 @@ module majuro_adt_tb;
       for (int w = 0; w < 256; w++) sram_known[j][w] = 1'b0;
     @(negedge ring_clk);
     idle_ring(10);
+    wait_cycles(core_reset_cycles());
     core_reset_hold = 1'b0;
     ring_reset_hold = 1'b0;
     idle_ring(12);
@@ -1623,6 +1646,15 @@ module majuro_adt_tb;
         fail($sformatf("case %s command %0d answered %0d", name, i, result[86:84]));
     end
     note($sformatf("case %s configured", name));
+
+    // Move the ring to its specified 20 ns before the power window. The load above
+    // runs at 2.2 ns only to save simulation time, because the ring's function does
+    // not depend on the clock ratio and the ring run checks the handshake at 20 ns.
+    if (report_power) begin
+      set_ring_period(20.0);
+      idle_ring(50);
+      note("ring_clk at 20 ns");
+    end
 
     // Stimulus
     case_stimulus_start = cycle + 40;
@@ -2087,7 +2119,6 @@ module majuro_adt_tb;
     longint base;
     int classes [$];
     int outcome;
-    int test_slots [2] = '{0, 7};
     int end_words [2] = '{0, 255};
 
     bench_start();
@@ -2184,13 +2215,16 @@ module majuro_adt_tb;
     expect_value(ADDRESS_STATUS, 64'h0001, "STATUS after run is cleared");
 
     // All 2,048 weight words take about 20 s of simulation at this RTL's speed, over the
-    // time budget, so every word of model slots 0 and 7 is covered in every column. These
-    // include words 0 and 255, which are then overwritten with their complement.
-    note("weight words");
+    // time budget. Column j gets every word of model slot j, words 0 and 255 and every
+    // word one address bit away from them, all written before any is read back, so a
+    // stuck or shorted address bit returns another word's data. Words 0 and 255 are
+    // then overwritten with their complement.
+    note("weight words and address bit walk");
     /*verilator unroll_disable*/
     for (int j = 0; j < 8; j++)
-      foreach (test_slots[slot])
-        for (int w = 0; w < 32; w++) words.push_back(ADDRESS_WEIGHT + 16'(256 * j + 32 * test_slots[slot] + w));
+      for (int w = 0; w < 256; w++)
+        if (w / 32 == j || w == 0 || w == 255 || $countones(8'(w)) inside {1, 7})
+          words.push_back(ADDRESS_WEIGHT + 16'(256 * j + w));
     foreach (words[i]) batch_write(words[i], random64());
     batch_run(1'b1);
     /*verilator unroll_disable*/
@@ -2204,6 +2238,10 @@ module majuro_adt_tb;
         batch_read(ADDRESS_WEIGHT + 16'(256 * j + end_words[w]));
       end
     batch_run(1'b1);
+
+    // Run the handshake cases at the specified 20 ns, where the cycle counts of the
+    // interface hold. The loads and readbacks above run at 2.2 ns to save time.
+    set_ring_period(20.0);
 
     // The all-zero frame and any frame with command 0 do nothing
     note("frames with command 0");
@@ -2233,16 +2271,21 @@ module majuro_adt_tb;
     staged = '0;
     expect_value(ADDRESS_THRESHOLD + 16'd4, register_value(ADDRESS_THRESHOLD + 16'd4), "after updates during shifting");
 
-    // A second update at each cycle of a transfer: refused, busy, then accepted
+    // A second update at each cycle of a transfer: refused with the pending result up to
+    // the load 4 cycles after the first update, busy for 2 cycles, then accepted. Only the
+    // transfer runs at 20 ns, the frames are shifted at 2.2 ns.
     note("second update in every cycle of a transfer");
     /*verilator unroll_disable*/
-    for (int delay = 1; delay <= 24; delay++) begin
+    for (int delay = 1; delay <= 12; delay++) begin
       frame = frame_of(COMMAND_WRITE, ADDRESS_THRESHOLD + 16'd6, random64() & 64'h3_FFFF);
+      set_ring_period(2.2);
       shift_ring(frame, unused);
+      set_ring_period(20.0);
       update_ring(update_cycle);
       idle_ring(delay - 1);
       update_ring(update_cycle);
       idle_ring(16);
+      set_ring_period(2.2);
       shift_ring('0, result);
       staged = '0;
       apply_write(frame[79:64], frame[63:0]);
@@ -2253,16 +2296,17 @@ module majuro_adt_tb;
         else if (!result[83] && result[86:84] == STATUS_OK) outcome = 2;
       end
       if (outcome < 0) fail($sformatf("second update %0d cycles after the first: %s", delay, frame_text(result)));
-      else if (classes.size() > 0 && outcome < classes[$])
-        fail($sformatf("second update %0d cycles after the first answered %0d after %0d", delay, outcome, classes[$]));
+      else if ((delay <= 4 && outcome != 0) || (delay inside {5, 6} && outcome != 1) ||
+               (delay == 7 && outcome == 0) || (delay >= 8 && outcome != 2))
+        fail($sformatf("second update %0d cycles after the first answered %0d", delay, outcome));
       classes.push_back(outcome);
       idle_ring(16);
     end
-    note($sformatf("second update outcomes by delay 1 to 24 (0 refused, 1 busy, 2 accepted): %p", classes));
-    if (classes[0] != 0 || classes[$] != 2 || !(1 inside {classes}))
-      fail("second updates did not show refused, busy and accepted in turn");
+    note($sformatf("second update outcomes by delay 1 to 12 (0 refused, 1 busy, 2 accepted): %p", classes));
+    set_ring_period(20.0);
 
     // Update in the edge of the result load: refused, and the earlier result comes with refused = 1
+    note("update in the edge of a result load");
     frame = frame_of(COMMAND_WRITE, ADDRESS_THRESHOLD + 16'd7, random64() & 64'h3_FFFF);
     second = frame_of(COMMAND_WRITE, ADDRESS_THRESHOLD + 16'd0, ~register_value(ADDRESS_THRESHOLD) & 64'h3_FFFF);
     shift_ring(frame, unused);
@@ -2314,6 +2358,7 @@ module majuro_adt_tb;
     expect_value(ADDRESS_THRESHOLD + 16'd3, 64'h2_A5C3, "write carried out after the core reset");
 
     // Write 1 to clear, one sticky bit at a time, with regular strobes and run 0
+    set_ring_period(2.2);
     note("write 1 to clear");
     base = cycle + 30;
     plan_strobe(base, 1'b0, 1'b0);
@@ -2380,7 +2425,9 @@ module majuro_adt_tb;
 
     // Ring reset in mid-traffic
     note("ring reset in mid-traffic");
-    ring_period_ns = 4.5;
+    // Run the ring at 4.5 ns (five clk cycles) from here, because its reset of four
+    // cycles must leave the core time to see the request fall and drop its acknowledge.
+    set_ring_period(4.5);
     ring_reset_pulse();
     retry_allowed = 1'b1;
     batch_read(ADDRESS_STATUS);
@@ -2441,7 +2488,10 @@ module majuro_adt_tb;
     keepalive_stop(base);
     wait_until(base + LATENCY + 2);
 
-    // Each reset in each ring_clk cycle of a write transfer, then read back
+    // Each reset in each ring_clk cycle of a write transfer, then read back. The transfer
+    // and the reset run at 20 ns, where the result loads 4 cycles after the update, and
+    // the frames are shifted at 2.2 ns to save time. A core reset that comes after the
+    // load clears a parameter for good, one before it is followed by a second write.
     note("resets in each cycle of a transfer");
     /*verilator unroll_disable*/
     foreach (reset_delays[index]) begin
@@ -2454,7 +2504,9 @@ module majuro_adt_tb;
           old_value = register_value(address);
           new_value = target == 0 ? (~old_value & 64'h3_FFFF) : ~old_value;
           frame = frame_of(COMMAND_WRITE, address, new_value);
+          set_ring_period(2.2);
           shift_ring(frame, unused);
+          set_ring_period(20.0);
           update_ring(update_cycle);
           idle_ring(delay);
           if (which == 0) begin
@@ -2465,12 +2517,13 @@ module majuro_adt_tb;
             idle_ring(RING_RESET_CYCLES + 2);
           end
           idle_ring(8);
+          set_ring_period(2.2);
           read_back_value(address, value);
           if (which == 1 || target == 1 || delay <= 1) begin
             if (value !== new_value)
               fail($sformatf("%s reset %0d cycles after the update: %04h reads %016h, expected %016h",
                              which == 0 ? "core" : "ring", delay, address, value, new_value));
-          end else if (delay >= 15) begin
+          end else if (delay >= 4) begin
             if (value !== 64'd0)
               fail($sformatf("core reset %0d cycles after the update: %04h reads %016h, expected 0", delay, address, value));
           end else if (value !== new_value && value !== 64'd0) begin
@@ -2480,6 +2533,87 @@ module majuro_adt_tb;
           apply_write(address, value);
         end
     end
+
+    // Test mode: with scan_mode = 1 each reset follows its port, so the core is in
+    // reset at exactly the clk edges where rst_n is low
+    note("core reset with scan_mode = 1");
+    set_ring_period(4.5);
+    batch_write(ADDRESS_MODEL_SLOT, 64'(slot));
+    batch_write(ADDRESS_SHIFTS, 64'h0005_0607);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) batch_write(ADDRESS_PRESCALE + 16'(i), 64'd1);
+    batch_run(1'b1);
+    set_run(1'b1);
+    keepalive_start(next_frame_start(30), 1'b1);
+    wait_cycles(5 * FRAME_CYCLES);
+    scan_mode_request = 1'b1;
+    wait_cycles(6 * FRAME_CYCLES);
+    if (east_crossing == '0) fail("testbench: no event before the reset in test mode");
+
+    // Pulse rst_n in mid-traffic: the east port clears at the first low edge
+    core_reset_from = cycle + 10;
+    core_reset_until = core_reset_from + core_reset_cycles();
+    wait_until(core_reset_until + 2 * FRAME_CYCLES);
+    keepalive_stop(base);
+    wait_until(base + FRAME_CYCLES);
+
+    // A strobe at the last low edge is ignored, one at the first high edge starts the frames
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 2; index++) begin
+      core_reset_from = cycle + 10;
+      core_reset_until = core_reset_from + core_reset_cycles();
+      plan_strobe(core_reset_until - 1 + index, 1'b0, 1'b0);
+      wait_until(core_reset_until + 40);
+      if (index == 0) check_status_bits(32'h1, STATUS_DEFINED & ~32'h1, "strobe at the last edge with rst_n low");
+      else check_status_bits(32'h5, 32'h0, "strobe at the first edge with rst_n high");
+    end
+
+    // A ring update while rst_n is held low is answered IN_RESET
+    core_reset_hold = 1'b1;
+    idle_ring(8);
+    frame = frame_of(COMMAND_WRITE, ADDRESS_THRESHOLD + 16'd5, 64'h1_2345);
+    shift_ring(frame, unused);
+    update_ring(update_cycle);
+    idle_ring(4);
+    shift_ring('0, result);
+    staged = '0;
+    if (result !== {frame[95:87], 3'(STATUS_IN_RESET), 1'b1, 1'b1, frame[81:0]})
+      fail($sformatf("update with rst_n low in test mode: %s", frame_text(result)));
+    core_reset_hold = 1'b0;
+    idle_ring(2);
+    write_register(ADDRESS_THRESHOLD + 16'd5, 64'h1_2345);
+    expect_value(ADDRESS_THRESHOLD + 16'd5, 64'h1_2345, "write after rst_n rises in test mode");
+
+    // Pulse ring_rst_n with the shift register full of ones: ring_out clears at the
+    // first low edge, and a frame shifted from the first high edge is carried out
+    note("ring reset with scan_mode = 1");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 96; i++) tick_ring(1'b1, 1'b0, 1'b1, bit_out);
+    ring_reset_left = RING_RESET_CYCLES;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < RING_RESET_CYCLES; i++) begin
+      tick_ring(1'b0, 1'b0, 1'b0, bit_out);
+      if (bit_out !== (i == 0))
+        fail($sformatf("ring_out is %b in ring_clk cycle %0d of a ring reset in test mode", bit_out, i));
+    end
+    frame = frame_of(COMMAND_WRITE, ADDRESS_THRESHOLD + 16'd6, 64'h2_A55A);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 96; i++) tick_ring(1'b1, 1'b0, frame[i], bit_out);
+    update_ring(update_cycle);
+    command_started(frame, update_cycle);
+    poll(result);
+    check_result(frame, result);
+    expect_value(ADDRESS_THRESHOLD + 16'd6, 64'h2_A55A, "frame shifted from the first edge after a ring reset in test mode");
+
+    // Back to functional mode through both resets
+    note("both resets with scan_mode = 0");
+    scan_mode_request = 1'b0;
+    wait_cycles(2);
+    core_reset_pulse();
+    ring_reset_pulse();
+    retry_allowed = 1'b1;
+    check_status_bits(32'h1, STATUS_DEFINED & ~32'h1, "STATUS after leaving test mode");
+    retry_allowed = 1'b0;
     note($sformatf("%0d refused answers retried", retries));
   endtask
 
@@ -2680,17 +2814,16 @@ module majuro_adt_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    // The power runs keep the ring at its specified 20 ns. The others run it at
-    // 2.2 ns to keep within the time budget, and the resets run goes to 4.5 ns
-    // (five clk cycles) where ring resets meet transfers. Successive edges at
-    // either period step through every frame cycle within 50 ring cycles.
-    ring_period_ns = test_name inside {"workload", "fill", "idle"} ? 20.0 : 2.2;
+    // Every run starts the ring at 2.2 ns to keep within the time budget, and moves it
+    // to its specified 20 ns for the power window and the handshake cases. Successive
+    // edges at 2.2 ns step through every frame cycle within 50 ring cycles.
+    ring_period_ns = 2.2;
     model_reset();
 
     case (test_name)
-      "workload": watchdog_ns = 2.0e6;
-      "fill":     watchdog_ns = 2.0e6;
-      "idle":     watchdog_ns = 2.0e6;
+      "workload": watchdog_ns = 0.5e6;
+      "fill":     watchdog_ns = 0.5e6;
+      "idle":     watchdog_ns = 0.5e6;
       "limits":   watchdog_ns = 4.0e6;
       "errors":   watchdog_ns = 6.0e6;
       "ring":     watchdog_ns = 12.0e6;
