@@ -7,12 +7,12 @@ SIGNOFF_CONFIG = signoff/majuro_adt.toml
 RESULTS        = build/flow/results/asap7/majuro_adt/base
 PLACED_GP      = $(RESULTS)/3_3_place_gp.odb
 PLACED         = $(RESULTS)/3_place.odb
-FINAL          = $(RESULTS)/6_final.odb
+FINAL          = build/flow/results/asap7/majuro_adt/eco/6_final.odb
 
 include flow/flow.mk
 
 .PHONY: help model cases bench mutants coverage function reset-x shares-synth shares-final \
-        utilization early ci signoff signoff-run measure handoff
+        utilization early ci signoff signoff-run measure handoff scan-shift power-workloads clock-report
 
 help:
 	@echo "make ci         checks that CI runs: model, cases, bench, mutants, flow to global placement, early sign-off"
@@ -69,8 +69,17 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/majuro_adt
 
-measure: reset-x shares-synth shares-final
+measure: reset-x shares-synth shares-final scan-shift power-workloads clock-report
 	DESIGN_FILE=$(FINAL) MAX_UTILIZATION=0.75 openroad -no_init -threads 1 -exit scripts/utilization.tcl
+
+scan-shift:
+	scripts/scan_shift.sh $(FINAL)
+
+clock-report:
+	DESIGN_FILE=$(FINAL) SPEF_FILE=$(FINAL:.odb=.spef) openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+
+power-workloads:
+	scripts/power_workloads.sh $(FINAL)
 
 # Hand-off views, one corner per session
 ORFS_PRINT = $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
@@ -78,7 +87,7 @@ SRAM_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 handoff:
 	mkdir -p build/handoff
-	cp $(RESULTS)/6_final.gds build/handoff/majuro_adt.gds
+	cp $(FINAL:.odb=.gds) build/handoff/majuro_adt.gds
 	set -e; shared=1; for pair in slow:WC typical:TC fast:BC; do \
 	    libs="$$($(ORFS_PRINT) print-$${pair#*:}_NLDM_LIB_FILES | sed 's/^[^:]*: //') $(SRAM_LIB)"; \
 	    FINAL_ODB=$(FINAL) HANDOFF_DIR=build/handoff VIEW_CORNER=$${pair%%:*} LIB_FILES="$$libs" \

@@ -88,6 +88,13 @@ export HOLD_SLACK_MARGIN      = 10
 # Build the tree from LVT buffers, so that no clock buffer is SLVT
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# Routing
+# Fill with plain filler cells only, because decap cells carry M1 shapes
+# that can break spacing to the wires once they are placed after routing.
+# The filler placer matches each gap's Vt implant, so every Vt is listed.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
 # Reports
 export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = flow/scripts/pre_final_report.tcl

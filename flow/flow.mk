@@ -3,9 +3,11 @@
 FLOW_WORK    ?= build/flow
 FLOW_MAKE     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK)
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/majuro_adt/base
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/majuro_adt/eco
 FLOOR_CHECK   = openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
-.PHONY: flow-synth flow-floorplan flow-place check-floorplan ci-flow
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-eco flow-all \
+	check-floorplan check-clock check-cells ci-flow
 
 # Run the flow by stage
 flow-synth:
@@ -18,9 +20,43 @@ flow-floorplan:
 flow-place:
 	$(FLOW_MAKE) place
 
+# Build the clock tree and repair timing against it
+flow-cts:
+	$(FLOW_MAKE) cts
+
+# Route globally and in detail, then fill
+flow-route:
+	$(FLOW_MAKE) route
+
+# Write the final database, its report and the GDS
+flow-final:
+	$(FLOW_MAKE) finish
+
+# Repair the routed database and stream it again, as the variant eco
+# The ECO writes the database unchanged when nothing fails, so that sign-off
+# always reads the variant.
+flow-eco: flow-final
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(FLOW_RESULTS) run \
+		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Run everything from synthesis to the ECO's GDS
+flow-all: flow-eco
+
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOOR_CHECK)
+
+# Report insertion delay, skew, SRAM clock arrival and hold buffers
+check-clock:
+	DESIGN_FILE=$(FLOW_RESULTS)/4_cts.odb openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+
+# Hold the final database to the gated-flop and SLVT shares
+check-cells:
+	DESIGN_FILE=$(ECO_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 scripts/cell_shares.tcl
 
 # Run through global placement, then fail on an unconstrained endpoint, a
 # query that matches nothing, an illegal macro or an unconnected supply

@@ -15,11 +15,13 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-text-font", "0")
+view.set_config("cell-box-visible", "false")
 
 # Show metal layers only, lightly
 layout = view.cellview(0).layout()
 view.clear_layers()
-colors = {19: "#a0a0a0", 20: "#80c080", 30: "#c0a060", 40: "#c07070",
+colors = {30: "#c0a060", 40: "#c07070",
           50: "#70a0c0", 60: "#b080c0", 70: "#60b0b0", 80: "#d0a0a0", 90: "#a0a0d0"}
 for info in layout.layer_infos():
     if info.datatype != 0 or info.layer not in colors:

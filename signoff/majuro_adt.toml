@@ -3,10 +3,15 @@ include = "signoff/majuro_adt.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed ECO stage writes its database and GDS as the flow variant eco,
+# unchanged when nothing fails, so the layout is read from there.
+[vars]
+results = "build/flow/results/asap7/majuro_adt/eco"
+
 [files]
 synth = "build/flow/results/asap7/majuro_adt/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/majuro_adt/base/6_final.odb"
-gds = "build/flow/results/asap7/majuro_adt/base/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +36,42 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after floorplan and chains are stitched by location after global placement"
+
+# clock crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_config.ack", "u_core_reset.hold_stage[1]"]
+reason = "the ring request, the core's acknowledge and the core's reset state each cross through a two-flop adt_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_word"]
+to = ["u_config.command", "u_config.address", "u_config.cfg_wdata"]
+reason = "the held command word stays stable while the request is high; the core takes it through u_gate_command, which the request synchroniser enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.result_data", "u_config.result_status"]
+to = ["u_ring.frame"]
+reason = "the core's result and status stay stable while the acknowledge is high; the ring side loads them into its frame only after two samples of the acknowledge synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously into adt_reset_sync and released on clk; scan_mode bypasses it in test"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.sync_stage"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously into adt_reset_sync and released on ring_clk; scan_mode bypasses it in test"
+
+# unused object bits
+[[allow]]
+what = "unread_input"
+names = ["west_data[29]", "west_data[30]", "west_data[31]", "west_data[61]", "west_data[62]", "west_data[63]",
+         "west_data[93]", "west_data[94]", "west_data[95]", "west_data[125]", "west_data[126]", "west_data[127]"]
+reason = "bits 31:29 of each 32-bit object slot are unused by the interface and sent as 0, so the capture registers take only bits 28:0"

@@ -725,9 +725,12 @@ module majuro_adt_tb;
       core_sync[0] = 1'b1;
     end
 
+    // Judge the east port only from the fifth edge of the run: a netlist starts from
+    // random flops, and with rst_n low from time 0 the synchronizer's clear acts at
+    // the first edge, so the reset reaches the east registers at the fourth.
     if (in_reset) begin
       model_reset();
-      judge_east = 1'b1;
+      if (cycle >= 5) judge_east = 1'b1;
       expect_kind = 3;
       window_track();
       return;
@@ -1048,8 +1051,10 @@ module majuro_adt_tb;
   bit ring_in_reset = 1'b1;
   bit ring_zero_expected = 1'b0;
   bit judge_ring = 1'b0;
+  int ring_edges = 0;
 
   always @(posedge ring_clk) begin
+    ring_edges++;
     if (!ring_rst_n) begin
       ring_sync[0] = 1'b0;
       ring_sync[1] = 1'b0;
@@ -1064,9 +1069,10 @@ module majuro_adt_tb;
 
     if (judge_ring && ring_zero_expected && ring_out !== 1'b0)
       fail("ring_out is not 0 after a ring reset");
+    // Judge ring_out from the fifth ring_clk edge of the run, as for the east port
     if (ring_in_reset) begin
       ring_zero_expected = 1'b1;
-      judge_ring = 1'b1;
+      if (ring_edges >= 5) judge_ring = 1'b1;
     end else if (ring_shift || ring_update) begin
       ring_zero_expected = 1'b0;
     end

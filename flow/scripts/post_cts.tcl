@@ -37,6 +37,50 @@ proc net_driver {net} {
     return NULL
 }
 
+# Return the flops that a port reaches through logic, forward from inputs
+# or backward from outputs
+proc port_flops {patterns direction} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set pending {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend pending [$bterm getNet]
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {!($direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                dict set found [$inst getName] $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) \
+                        && [$other getNet] ne "NULL"} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 # Return the clock gate above a clock net, through tree buffers, or NULL
 proc gate_above {net} {
     while {$net ne "NULL"} {
@@ -69,11 +113,26 @@ proc sram_offset {sram_pin register_pins} {
     return [list $offset {*}$figures]
 }
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Drive each clock port's wire from a strong buffer at its pin
+# The port's own driver (BUFx2 in the SDC) took over 120 ps at the slow
+# corner to charge the wire to the tree's root buffer in the core's middle.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {clk ring_clk} {
+    set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $port] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_port_$port -net_name ${port}_port
+}
+
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Collect each column's weight registers
 set weight_clocks [dict create]
@@ -195,6 +254,45 @@ dict for {column data} $columns {
     puts [format "%6d  %-22s %7.1f %7.1f %7.1f %7.1f  %s" $column [$master getName] \
         $sram_slow $registers_slow $sram_fast $registers_fast [string map {\\ ""} [$net getName]]]
 }
+
+# Delay the port registers that the tree clocks early
+# Sign-off holds every register on a core port path to within 5% of the
+# period of the mean clock arrival. Those more than 25 ps early at the slow
+# corner get a clock buffer of their own on their leaf net.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ clk } [$path tag]]} {
+            set arrival [expr {[$path arrival] * 1e12}]
+        }
+    }
+    $paths finish
+    if {$arrival ne ""} {
+        dict set clock_pins [get_full_name $pin] $arrival
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $clock_pins]] / [dict size $clock_pins]}]
+set early [dict create]
+foreach inst [concat [port_flops {west_* scan_in*} forward] [port_flops {east_* scan_out*} backward]] {
+    set name "[string map {\\ ""} [$inst getName]]/CLK"
+    if {[dict exists $clock_pins $name] && [dict get $clock_pins $name] < $mean - 25.0} {
+        dict set early [[$inst findITerm CLK] getNet] $name 1
+    }
+}
+set delayed 0
+dict for {net names} $early {
+    set pins [get_pins [dict keys $names]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] \
+        -load_pins $pins -buffer_name clkbuf_port_skew
+    incr delayed [dict size $names]
+}
+puts [format "Port registers delayed: %d on %d leaf nets, mean arrival %.1f ps" $delayed [dict size $early] $mean]
 
 # Free the SLVT cells for timing repair, keeping the flow's list
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

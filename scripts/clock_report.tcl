@@ -1,0 +1,318 @@
+# Clock tree figures
+
+proc fail {message} {
+    puts "clock_report: $message"
+    puts "clock_report: FAIL"
+    exit 1
+}
+
+# Return {clock arrival} of the rising edge at a pin, in ps, at one corner
+# The arrival is the late one at the slow corner and the early one at the
+# fast corner. A clock that is not propagated gives no figure.
+proc rise_arrival {pin corner side} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock] \
+                && $path_corner eq $corner} {
+            lappend found [list $clock [expr {[$path arrival] * 1e12}]]
+        }
+    }
+    $paths finish
+    if {[llength $found] != 1} {
+        return {}
+    }
+    return [lindex $found 0]
+}
+
+# Return min, mean and max of a list
+proc spread {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] \
+        [tcl::mathfunc::max {*}$values]]
+}
+
+# Check the inputs
+foreach name {DESIGN_FILE FLOW_HOME} {
+    if {![info exists ::env($name)]} {
+        fail "$name is not set"
+    }
+}
+set design_file $::env(DESIGN_FILE)
+set sdc_file flow/constraints/majuro_adt_func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+    set sdc_file $::env(SDC_FILE)
+}
+set spef_file ""
+if {[info exists ::env(SPEF_FILE)]} {
+    set spef_file $::env(SPEF_FILE)
+}
+foreach file [concat $design_file $sdc_file $spef_file] {
+    if {![file isfile $file]} {
+        fail "missing $file"
+    }
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read the Liberty of both corners, as the flow does
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach {library date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+            lappend files {*}[glob -nocomplain \
+                $platform/lib/NLDM/asap7sc7p5t_${library}_${vt}_${tag}_nldm_${date}.lib*]
+        }
+    }
+    lappend files $platform/lib/NLDM/fakeram_256x64.lib
+    if {[llength $files] != 16} {
+        fail "expected 16 Liberty files at the $corner corner, found [llength $files]"
+    }
+    foreach file $files {
+        if {[catch {read_liberty -corner $corner $file} message]} {
+            fail "cannot read $file: $message"
+        }
+    }
+}
+
+# Read the design with the built tree
+puts "clock_report: reading $design_file"
+if {[catch {read_db $design_file} message]} {
+    fail "cannot read $design_file: $message"
+}
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+puts "clock_report: reading $sdc_file"
+if {[catch {read_sdc $sdc_file} message]} {
+    fail "cannot read $sdc_file: $message"
+}
+if {$spef_file ne ""} {
+    puts "clock_report: reading $spef_file at both corners"
+    foreach corner {slow fast} {
+        if {[catch {read_spef -corner $corner $spef_file} message]} {
+            fail "cannot read $spef_file: $message"
+        }
+    }
+} else {
+    puts "clock_report: estimating parasitics from placement"
+    estimate_parasitics -placement
+}
+sta::worst_slack_cmd max
+
+# Sort the flop clock pins by clock, and find each column's weight registers
+set flops [dict create]
+set weights [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    dict lappend flops all $pin
+    if {[regexp {^gen_column\[(\d+)\]\.u_column/gen_row\[\d+\]\.weight\[} $name -> column]} {
+        dict lappend weights $column $pin
+    }
+}
+if {![dict exists $flops all]} {
+    fail "no flip-flops found"
+}
+
+# Find the SRAM clock pins by column
+set srams [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set name [string map {\\ ""} [$inst getName]]
+        if {![regexp {^gen_column\[(\d+)\]} $name -> column]} {
+            fail "SRAM $name belongs to no column"
+        }
+        dict set srams $column [get_pins "$name/clk"]
+    }
+}
+if {[dict size $srams] != 8 || [dict size $weights] != 8} {
+    fail "found [dict size $srams] SRAMs and weight registers of [dict size $weights] columns, expected 8 of each"
+}
+
+# Report insertion delay and skew at the flops, by clock and corner
+set missing 0
+puts "clock_report: insertion delay at the flops (ps), late at slow, early at fast"
+puts [format "  %-9s %-6s %7s %8s %8s %8s %8s" clock corner flops min mean max skew]
+foreach {corner side} {slow max fast min} {
+    set latencies [dict create]
+    foreach pin [dict get $flops all] {
+        set arrival [rise_arrival $pin $corner $side]
+        if {![llength $arrival]} {
+            incr missing
+            continue
+        }
+        dict lappend latencies {*}$arrival
+    }
+    foreach clock {clk ring_clk} {
+        if {![dict exists $latencies $clock]} {
+            fail "no propagated $clock arrival at the $corner corner"
+        }
+        set values [dict get $latencies $clock]
+        lassign [spread $values] low mean high
+        puts [format "  %-9s %-6s %7d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] \
+            $low $mean $high [expr {$high - $low}]]
+    }
+}
+if {$missing} {
+    fail "$missing flop clock pins have no single propagated arrival"
+}
+
+# Find the registers on port paths of the core clock
+# Walk the netlist from the west and scan inputs forward, and from the east
+# and scan outputs backward, through logic up to the first flops.
+proc port_registers {patterns direction} {
+    global block
+    set found [dict create]
+    set pending {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend pending [$bterm getNet]
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set wanted [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            if {!$wanted} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                dict set found [$inst getName] $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                if {$next && [$other getNet] ne "NULL"} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+set port_registers [dict create]
+foreach inst [concat [port_registers {west_* scan_in*} forward] [port_registers {east_* scan_out*} backward]] {
+    set pin [get_pins -quiet "[string map {\\ ""} [$inst getName]]/CLK"]
+    if {[llength $pin]} {
+        dict set port_registers [get_full_name $pin] $pin
+    }
+}
+if {![dict size $port_registers]} {
+    fail "no registers on port paths"
+}
+
+# Report their distance from the mean arrival of the core clock
+puts "clock_report: [dict size $port_registers] registers on port paths, against the mean of clk (ps)"
+foreach {corner side} {slow max fast min} {
+    set values {}
+    foreach pin [dict get $flops all] {
+        set arrival [rise_arrival $pin $corner $side]
+        if {[lindex $arrival 0] eq "clk"} {
+            lappend values [lindex $arrival 1]
+        }
+    }
+    set mean [lindex [spread $values] 1]
+    set worst 0.0
+    set worst_pin ""
+    dict for {name pin} $port_registers {
+        set arrival [rise_arrival $pin $corner $side]
+        if {[lindex $arrival 0] ne "clk"} {
+            continue
+        }
+        set offset [expr {[lindex $arrival 1] - $mean}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_pin $name
+        }
+    }
+    puts [format "  %-6s mean %7.1f, farthest %+7.1f at %s" $corner $mean $worst $worst_pin]
+}
+
+# Report each SRAM's clock against its column's weight registers
+puts "clock_report: SRAM clock arrival against the column's weight registers (ps)"
+puts [format "  %-6s %9s %9s %9s %9s %9s %9s" column "SRAM slow" "regs slow" offset "SRAM fast" "regs fast" offset]
+foreach column [lsort -integer [dict keys $srams]] {
+    set row [list $column]
+    foreach {corner side} {slow max fast min} {
+        set sram [rise_arrival [dict get $srams $column] $corner $side]
+        if {![llength $sram]} {
+            fail "no $corner clock arrival at the SRAM of column $column"
+        }
+        set registers {}
+        foreach pin [dict get $weights $column] {
+            lappend registers [lindex [rise_arrival $pin $corner $side] 1]
+        }
+        set mean [lindex [spread $registers] 1]
+        lappend row [lindex $sram 1] $mean [expr {[lindex $sram 1] - $mean}]
+    }
+    puts [format "  %-6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" {*}$row]
+}
+
+# Count the hold buffers that timing repair inserted
+set hold 0
+set tree 0
+foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+        incr hold
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+        incr tree
+    }
+}
+if {$tree == 0} {
+    fail "no clock tree buffers in $design_file"
+}
+puts "clock_report: $tree clock tree buffers and loads, $hold hold buffers"
+
+# Count the hold buffers in chains that end on an SRAM input
+set sram_hold [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {1} {
+            set driver NULL
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![regexp {^hold\d+$} [$driver getName]]} {
+                break
+            }
+            dict set sram_hold [$driver getName] 1
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+}
+puts "clock_report: [dict size $sram_hold] of the hold buffers drive SRAM inputs"
+puts "clock_report: PASS"
