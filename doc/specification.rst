@@ -474,13 +474,38 @@ slots are all zero. An empty crossing sends no beats.
 Floorplan
 ---------
 
-The trial synthesis sets the die, and the run record of the first placement
-gives its figures. The plan below derives the sizes from the architecture
-estimate, about 47,000 cells of about 7,500 um2 and eight SRAMs of
-16.72 x 42 um (5,617 um2 in all).
+The trial synthesis sets the die. It gave 69,764 cells of 8,560 um2, and the
+eight SRAMs of 16.72 x 42 um take 5,617 um2, so the core is sized as follows.
 
-* The core is sized for 54% utilization of cells and SRAMs, about 24,000 um2,
-  with an aspect of about 2:1 and the long side east-west.
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - core area
+     - (8,560 + 5,617) um2 at 54% utilization
+     - 26,261 um2
+   * - core
+     - 2:1, width a multiple of the placement site, height a whole number of
+       0.27 um rows
+     - 229.392 x 114.48 um (424 rows)
+   * - die
+     - core plus a 2.7 um margin on each side for the M8 and M9 ring
+     - 234.792 x 119.88 um
+   * - column slice
+     - core width over eight columns
+     - 28.674 um
+   * - SRAM channel
+     - slice less the SRAM's 16.72 um, in front of its pin edge
+     - 11.95 um
+   * - SRAM halo
+     - keeps rows and cells off the SRAM edges
+     - 1 um
+
+* The core is sized for 54% utilization of cells and SRAMs with an aspect of
+  2:1 and the long side east-west. Taps, the clock tree and repair buffers
+  bring it to about 59% by the end of routing.
 * The eight SRAMs form one row along the south core edge, in back-to-back pairs
   oriented MX and R180. Each pair's pin edges face a logic channel of about
   10 um, and ``rd_out`` lies at the upper end of the pin edge, next to the array.
@@ -494,6 +519,7 @@ estimate, about 47,000 cells of about 7,500 um2 and eight SRAMs of
 * Signals use M1 to M7. Power uses M1 and M2 followpin rails and M8 and M9
   straps. M8, the SRAMs' M4 supply bars and the rails all run east-west, so
   only M9 (vertical) reaches down to them, through via stacks. Two M9 straps
-  per net cross each SRAM, and M8 straps tie the M9 straps together. The block
-  is fed at its M9 pins, and the static drop limit is 3% per rail with 3.5 mW
-  per SRAM.
+  per net cross each SRAM. M8 forms a ring in the die margin that ties the M9
+  straps together, because an M8 strap across the rows would block the via
+  stacks from M9 to the rails beneath it. The block is fed at its M9 pins, and
+  the static drop limit is 3% per rail with 3.5 mW per SRAM.

@@ -25,7 +25,9 @@ sdc = ["flow/constraints/majuro_adt_shift.sdc"]
 name = "fakeram_256x64"
 
 [power]
-workload = "test=workload"
+# the power run keeps ring_clk at its signed-off 20 ns for the whole run,
+# where the bench runs load the configuration at 2.2 ns to save time
+workload = "test=workload +ring_period_ns=20"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 macro_mw.fakeram_256x64 = 3.5

@@ -133,6 +133,7 @@ module majuro_adt_tb;
   real         clk_high_ns = 0.445;
   real         clk_low_ns = 0.446;
   real         ring_period_ns = 20.0;
+  real         ring_period_fixed = 0.0;
   longint      cycle = 0;
   longint      ring_cycles = 0;
   int          error_count = 0;
@@ -1425,9 +1426,11 @@ module majuro_adt_tb;
 
   // Change the ring_clk period between operations, with no transfer open. The
   // new period starts with the next clock phase, so no phase is shorter than 1.1 ns.
+  // A run given +ring_period_ns keeps that period throughout, as power analysis
+  // needs every clock at its signed-off period for the whole run.
   task automatic set_ring_period(real ns);
     idle_ring(1);
-    ring_period_ns = ns;
+    ring_period_ns = ring_period_fixed > 0.0 ? ring_period_fixed : ns;
     idle_ring(2);
   endtask
 
@@ -2824,6 +2827,7 @@ module majuro_adt_tb;
     // to its specified 20 ns for the power window and the handshake cases. Successive
     // edges at 2.2 ns step through every frame cycle within 50 ring cycles.
     ring_period_ns = 2.2;
+    if ($value$plusargs("ring_period_ns=%f", ring_period_fixed)) ring_period_ns = ring_period_fixed;
     model_reset();
 
     case (test_name)
@@ -2838,6 +2842,7 @@ module majuro_adt_tb;
       "random":   watchdog_ns = 4.0e6;
       default:    watchdog_ns = 1.0e6;
     endcase
+    if (ring_period_fixed > 2.2) watchdog_ns = watchdog_ns * ring_period_fixed / 2.2;
     fork
       begin
         #(watchdog_ns);

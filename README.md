@@ -9,11 +9,43 @@ bits east, 69 cycles after the crossing's strobe. It is a flat ASAP7 hard macro,
 
 ![Layout of majuro_adt](runs/layout.png)
 
-STATUS_LINE
+The design is placed, routed and filled on the planned floorplan, and the
+layout of run route-1 has been through `signoff` in full. It is **not signed
+off**: the items in `signoff/pending` are open (see Open items). The RTL is
+frozen at commit e6fb1b8; from there on an RTL change needs a reason from a
+report, a review or a failing test. The die is 234.792 x 119.88 um
+(28,147 um2) with a core of 229.392 x 114.48 um (26,261 um2).
 
 ## Targets and results
 
-TARGETS_TABLE
+Figures name the run that gave them. Runs are recorded in `runs/`; route-1
+is the flow at commit 5d4a0d1 on the RTL of e6fb1b8.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +19.9 ps worst setup slack, TNS 0 | route-1, `signoff` timing |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | +4.5 ps | route-1, `signoff` timing |
+| Placed timing at SS (trial netlist) | WNS no worse than -45 ps | +88.2 ps | place-1 |
+| Throughput | one score every 28 cycles | 28 cycles per score | `signoff` bench, `+test=workload` |
+| Latency, first beat to algorithm bits | at most 84 cycles, equal for every event | 69 cycles, spread 0 | `signoff` bench, `+test=workload` |
+| Cells | about 50,000; ceiling 100,000 | 69,764 at synthesis, 75,107 placed and routed (no tap or fill) | synth-1, route-1 |
+| Starting utilization | 54% | 56.7% placed, 59.3% final (cells with taps and SRAMs) | place-1, route-1, `scripts/utilization.tcl` |
+| Outline | about 2:1, long side east-west | 2.00:1 (core) | place-1, `scripts/check_floorplan.tcl` |
+| Signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals end on M7 (500 um on M7); M8 ring and M9 straps | route-1, `signoff` routing |
+| SLVT share | at most 35% of cells | 32.8% synthesized, 26.5% final; no SLVT flop or clock buffer | route-1, `scripts/cell_shares.tcl` |
+| Gated flops | at least 90% | 98.7% synthesized, 98.8% final | route-1, `scripts/cell_shares.tcl` |
+| Idle power against full load | at most 15% | 11.3% (2.338 of 20.631 mW cell power) | route-1, `scripts/power_workloads.sh` |
+| Fill-pattern power against full load | at most 80% | 76.1% (15.703 of 20.631 mW) | route-1, `scripts/power_workloads.sh` |
+| Static IR drop per rail, 3.5 mW per SRAM | at most 3% | IR_FIGURE | route-1, `signoff` ir |
+| Clock tree, `clk` at SS | (own measurement) | insertion 363.5 ps mean, skew 97.1 ps; SRAM clocks 1.6 to 31.3 ps ahead of their weight registers; 3,450 hold buffers (50 on SRAM inputs) | route-1, `scripts/clock_report.tcl` |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff` coverage |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | `signoff` mutants |
+| Scan | 16 chains, SRAMs untouched in shift | 16 chains (15 x 486 or 487 on `clk`, 187 on `ring_clk`) flushed; 2,048 SRAM words unchanged | route-1, `scripts/scan_shift.sh` |
+
+Power figures use the SRAM's typical-only view and the typical corner, so they
+are estimates in the SRAM's share. The flow's own static drop analysis read
+3.82% per supply at the slow corner with its default activity (82.4 mW); the
+`signoff` figure above is at the workload's power.
 
 ## Using the repository
 
@@ -67,7 +99,21 @@ with room (about 30 GB for a full run).
 The `signoff` command judges everything that it measures. The project's own
 scripts measure only what it does not:
 
-OWN_SCRIPTS
+| Script | Measures | Make target |
+|---|---|---|
+| `scripts/reset_x.sh` | four-state reset simulation (Icarus): no control output unknown after reset | `make reset-x` |
+| `scripts/cell_shares.tcl` | gated-flop share (at least 90%) and SLVT share (at most 35%), no SLVT flop or clock buffer | `make shares-synth`, `make shares-final` |
+| `scripts/utilization.tcl` | utilization of a placed or final database | `make utilization` |
+| `scripts/check_floorplan.tcl` | outline, utilization, SRAM row and orientation, keep-outs, pin sides, chains, layers, straps | `make check-floorplan`, in `make ci` |
+| `flow/scripts/ci_check.tcl` | unconstrained endpoints, queries that match nothing, illegal macros, open supplies | in `make ci` |
+| `scripts/clock_report.tcl` | insertion delay, skew, SRAM clock arrival, hold buffers | `make clock-report` |
+| `scripts/scan_shift.sh` | flush of every chain on the final netlist, SRAM contents unchanged | `make scan-shift` |
+| `scripts/power_workloads.sh` | cell power of the full, fill and idle workloads with parasitics, and the two ratios | `make power-workloads` |
+
+Each was seen to fail once on a bad input (a spoiled database, a rewired chain,
+a netlist with SLVT flops, a reset branch removed, a stopped clock in an
+activity dump). The design is flat, so flat timing is `signoff`'s own timing
+and needs no script of its own.
 
 ## Open items
 
