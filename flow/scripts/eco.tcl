@@ -149,6 +149,9 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
+if {![design_is_routed]} {
+    utl::error FLW 950 "The ECO left nets unrouted."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

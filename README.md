@@ -36,7 +36,7 @@ is the flow at commit 5d4a0d1 on the RTL of e6fb1b8.
 | Gated flops | at least 90% | 98.7% synthesized, 98.8% final | route-1, `scripts/cell_shares.tcl` |
 | Idle power against full load | at most 15% | 11.3% (2.338 of 20.631 mW cell power) | route-1, `scripts/power_workloads.sh` |
 | Fill-pattern power against full load | at most 80% | 76.1% (15.703 of 20.631 mW) | route-1, `scripts/power_workloads.sh` |
-| Static IR drop per rail, 3.5 mW per SRAM | at most 3% | IR_FIGURE | route-1, `signoff` ir |
+| Static IR drop per rail, 3.5 mW per SRAM | at most 3% | 1.20% (8.4 mV), at 72.5 mW in all, fed at the M9 pins | route-1, `signoff` ir |
 | Clock tree, `clk` at SS | (own measurement) | insertion 363.5 ps mean, skew 97.1 ps; SRAM clocks 1.6 to 31.3 ps ahead of their weight registers; 3,450 hold buffers (50 on SRAM inputs) | route-1, `scripts/clock_report.tcl` |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | `signoff` mutants |
@@ -117,4 +117,37 @@ and needs no script of its own.
 
 ## Open items
 
-OPEN_ITEMS
+Signed off means SIGNOFF PASS from `signoff run signoff/majuro_adt.toml` and
+every own script passing. The last full run (record signoff-1 in `runs/`)
+gives VERDICT_LINE
+
+Open, with the figure and cause:
+
+- **DRC rule M7.W.2**, 111 markers in route-1 (`signoff/pending`). The via
+  stacks that drop the M9 straps onto the SRAMs' M4 supply bars leave M7 pads
+  0.932 um wide, over the deck's 0.64 um limit on an M7 shape. The fix, stacks
+  four cuts wide, needs a new floorplan and route, which has not run yet.
+- **`make signoff` from a clean checkout** has not been run as one command.
+  Its stages were run one after another on the same commits (synth-1 to
+  route-1 and eco-1), and `signoff` was run on the result.
+- **Hold buffers**: 3,450, mostly on the scan inputs, because the flow times
+  the shift paths with `scan_en` free. They cost area but no timing.
+
+Weaknesses that stay listed:
+
+- The ring run reads back each column's model slot *j* and an address-bit
+  walk (47 to 50 words a column), not all 2,048 weight words, to keep the
+  testbench within its time budget.
+- The testbench loads each case's configuration with `ring_clk` at 2.2 ns; the
+  handshake cases, the reset sweeps and the power run use 20 ns.
+- Three mutants survive and are taken as equivalent by reasoning, not by
+  proof: a bias register's clock gate clocked on the other edge (its data is
+  held), column 0's `tree_valid` reset to 1 (the stray sum is overwritten by
+  the next first chunk), and column 1's accumulator select inverted at its
+  source (A and B swap consistently).
+- Power and IR drop rest on the SRAM's typical-only view and 3.5 mW for each
+  SRAM, so they are estimates.
+- M8 is a ring in the die margin rather than straps across the core, because
+  M8 straps over the rows blocked the via stacks from M9 to the rails.
+- The design has 75,107 cells against the plan's estimate of about 50,000;
+  eight columns are still the nearest choice (runs/synth-1.rst).
