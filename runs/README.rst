@@ -8,7 +8,9 @@ ps. Up to global routing they are the flow's own estimate, and from detailed
 routing on they come from extracted parasitics. The view is named where it
 matters: the flow times ``scan_en`` and ``scan_mode`` free, and sign-off's
 functional mode holds both at 0. Area is the standard-cell area without
-taps and fill. A run that decided something has a record of its own.
+taps and fill. DRC counts the router's markers, and at sign-off the
+markers of the kit deck in rules that stock blocks do not break. A run that
+decided something has a record of its own.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +62,30 @@ taps and fill. A run that decided something has a record of its own.
      - +10.0
      - 0
      - not run
+     - 9857.3
+   * - :doc:`route-1 <route-1>`
+     - detailed route, fill, GDS
+     - +19.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 9857.3
+   * - :doc:`eco-1 <eco-1>`
+     - ECO stage, nothing to repair
+     - +19.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 9857.3
+   * - :doc:`signoff-1 <signoff-1>`
+     - sign-off of eco-1
+     - +19.9
+     - 0
+     - +4.5
+     - 0
+     - 111
      - 9857.3
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again

@@ -81,5 +81,16 @@ Figures
    * - router markers
      - 0
 
+The final run, with ``--record`` (which wrote 18 figures to
+``runs/signoff.csv``), ended:
+
+::
+
+   SIGNOFF FAIL majuro_adt (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail rule/M7.W.2: 111 of 'Max. horizontal width of M7 : 640nm' at (160.20, 40.06) in majuro_adt ... and 108 more
+   note: the deck ran on 58 of the die's 288 windows; --seed draws others
+
+It started before the row for M7.W.2 was added to ``signoff/pending``.
+
 Not run here: the full ``make signoff`` rebuild from a clean checkout. The
 stages of this layout ran one after another on the same commits.

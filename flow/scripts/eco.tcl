@@ -32,7 +32,7 @@ foreach corner $::env(CORNERS) {
 set_dont_use $::env(DONT_USE_CELLS)
 eco_figures before
 
-# Return a net's pins as one string
+# Return the sorted pins of a net
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {

@@ -119,7 +119,9 @@ and needs no script of its own.
 
 Signed off means SIGNOFF PASS from `signoff run signoff/majuro_adt.toml` and
 every own script passing. The last full run (record signoff-1 in `runs/`)
-gives VERDICT_LINE
+printed SIGNOFF FAIL with 27 checks passed and one failed: drc, on rule
+M7.W.2 alone, which now stands in `signoff/pending`. The DRC deck ran on 58
+of the die's 288 windows, as `signoff` draws them.
 
 Open, with the figure and cause:
 
