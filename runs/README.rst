@@ -1,16 +1,18 @@
 Majuro-ADT runs
 ===============
 
-Every run below is a flow run of the full design (``majuro_adt``, eight
-SRAMs, ``clk`` at 0.891 ns) under ``build/flow``. WNS and TNS are setup at
-the slow corner and hold is the worst hold slack at the fast corner, all in
-ps. Up to global routing they are the flow's own estimate, and from detailed
-routing on they come from extracted parasitics. The view is named where it
-matters: the flow times ``scan_en`` and ``scan_mode`` free, and sign-off's
-functional mode holds both at 0. Area is the standard-cell area without
-taps and fill. DRC counts the router's markers, and at sign-off the
-markers of the kit deck in rules that stock blocks do not break. A run that
-decided something has a record of its own.
+Every run below is a flow or sign-off run of the full design
+(``majuro_adt``, eight SRAMs, ``clk`` at 0.891 ns), with the flow's results
+under ``build/flow``. WNS and TNS are setup at the slow corner and hold is
+the worst hold slack at the fast corner, all in ps. Up to global routing
+they are the flow's own estimate, from detailed routing on they come from
+extracted parasitics, and the sign-off rows give sign-off's worst over modes
+and corners. The flow times ``scan_en`` and ``scan_mode`` free, whereas
+sign-off's functional mode holds both at 0, so the view is named below where
+it matters. Area is the standard-cell area without taps and fill. DRC counts
+the router's markers, and at sign-off the markers of the kit deck in rules
+that stock blocks do not break. A run that decided something has a record of
+its own, in the file of the run's name.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,7 @@ decided something has a record of its own.
      - not run
      - not run
      - 9278.9
-   * - :doc:`cts-1 <cts-1>`
+   * - cts-1
      - clock tree and repair
      - +10.8
      - 0
@@ -47,7 +49,7 @@ decided something has a record of its own.
      - not run
      - not run
      - 9837.7
-   * - :doc:`cts-2 <cts-2>`
+   * - cts-2
      - clock tree and repair
      - +10.8
      - 0
@@ -55,7 +57,7 @@ decided something has a record of its own.
      - not run
      - not run
      - 9848.0
-   * - :doc:`grt-1 <grt-1>`
+   * - grt-1
      - global route and repair
      - +1.6
      - 0
@@ -63,7 +65,7 @@ decided something has a record of its own.
      - 0
      - not run
      - 9857.3
-   * - :doc:`route-1 <route-1>`
+   * - route-1
      - detailed route, fill, GDS
      - +19.9
      - 0
@@ -71,7 +73,7 @@ decided something has a record of its own.
      - 0
      - 0
      - 9857.3
-   * - :doc:`eco-1 <eco-1>`
+   * - eco-1
      - ECO stage, nothing to repair
      - +19.9
      - 0
@@ -79,7 +81,7 @@ decided something has a record of its own.
      - 0
      - 0
      - 9857.3
-   * - :doc:`signoff-1 <signoff-1>`
+   * - signoff-1
      - sign-off of eco-1
      - +19.9
      - 0
@@ -87,10 +89,61 @@ decided something has a record of its own.
      - 0
      - 111
      - 9857.3
+   * - place-3
+     - detailed placement, new grid
+     - +78.4
+     - 0
+     - -2.3
+     - not run
+     - not run
+     - 9278.9
+   * - cts-3
+     - clock tree and repair
+     - +10.8
+     - 0
+     - +8.7
+     - not run
+     - not run
+     - 9848.0
+   * - grt-2
+     - global route and repair
+     - +5.2
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 9855.7
+   * - route-2
+     - detailed route, fill, GDS
+     - +28.2
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9855.7
+   * - eco-2
+     - ECO stage, nothing to repair
+     - +28.2
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9855.7
+   * - signoff-2
+     - sign-off of eco-2, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 9855.7
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
 scan controls into ``ring_clk``), and the placer's timing-driven passes gave
-a slightly different result. The clock tree runs were timed in sign-off's
-functional view, and grt-1 in the flow's view, as the repair log reports
-it.
+a slightly different result. place-3 to eco-2 ran again from the power grid,
+after signoff-1 found the SRAM via stacks too wide on M7, and placement and
+the clock tree came out as before. The clock tree runs were timed in
+sign-off's functional view, the global routes in the flow's view as the
+repair log reports them, and route-2 and eco-2 in the flow's view on the
+final report's SPEF, which the ECO stage reads.

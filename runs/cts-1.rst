@@ -9,8 +9,10 @@ clock gate (``u_gate``, ICGx4 in the RTL) is disconnected from ``clk``, so
 that the tree builder does not put it on its macro tree. After the tree,
 ``post_cts.tcl`` joins each gate to the tree net that clocks most of its
 column's weight register gates, or to one of the two nets above it, and
-sizes it up only where its SRAM is still late. Every column stayed with the
-net above its operand gates and with ICGx4.
+sizes it up only where its SRAM is still late. A column's operand gates
+hang on four to eight leaf nets. Column 1 stayed on the one that clocks most
+of them, the other seven columns moved to a net one or two buffers above,
+and no gate needed more than ICGx4.
 
 A trial tree showed that the clock port's own driver (BUFx2 in the SDC)
 spent 125 ps at the slow corner charging the wire to the root buffer in the

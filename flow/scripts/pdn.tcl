@@ -82,6 +82,8 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Drop the M9 straps onto the SRAMs' M4 supply bars, cuts spaced likewise
+# Keep these stacks four cuts wide. Across the full 1 um strap their M7
+# pads broke the deck's 0.64 um limit on an M7 shape's width (M7.W.2).
 define_pdn_grid -name sram -macro -cells $sram_masters -halo {1.0 1.0 1.0 1.0} \
     -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.1
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch 0.1

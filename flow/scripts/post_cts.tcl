@@ -256,8 +256,8 @@ dict for {column data} $columns {
 }
 
 # Delay the port registers that the tree clocks early
-# Sign-off holds every register on a core port path to within 5% of the
-# period of the mean clock arrival. Those more than 25 ps early at the slow
+# Sign-off holds every register on a core port path to the mean clock
+# arrival, within 5% of the period. Those more than 25 ps early at the slow
 # corner get a clock buffer of their own on their leaf net.
 estimate_parasitics -placement
 sta::worst_slack_cmd max

@@ -1,8 +1,8 @@
 # Before the clock tree
 
 # Estimate clock wires on M5
-# The platform's clock wire estimate (51 ohm/um) is far above M5's 19
-# ohm/um, where the tree's trunks are routed, so it overbuilds the tree.
+# The platform estimates clock wires at 51 ohm/um, against 19 ohm/um on M5,
+# in the middle of the clock's M4 to M7 layers.
 set_wire_rc -clock -layer M5
 
 # Keep SLVT cells out of the tree
