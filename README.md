@@ -9,12 +9,14 @@ bits east, 69 cycles after the crossing's strobe. It is a flat ASAP7 hard macro,
 
 ![Layout of majuro_adt](runs/layout.png)
 
-The design is placed, routed and filled on the planned floorplan, and the
-layout of run route-1 has been through `signoff` in full. It is **not signed
-off**: the items in `signoff/pending` are open (see Open items). The RTL is
-frozen at commit e6fb1b8; from there on an RTL change needs a reason from a
-report, a review or a failing test. The die is 234.792 x 119.88 um
-(28,147 um2) with a core of 229.392 x 114.48 um (26,261 um2).
+The layout of run route-2 gives **SIGNOFF PASS** from `signoff run
+signoff/majuro_adt.toml` (29 checks passed, frozen, antenna, rebuilt, levels
+and faults not applicable; record `runs/signoff-2.rst`), and the own scripts
+passed on the route-1 layout, which differs from route-2 only in the SRAM via
+stacks of the power grid. The RTL is frozen at commit e6fb1b8; from there on an
+RTL change needs a reason from a report, a review or a failing test. The die is
+234.792 x 119.88 um (28,147 um2) with a core of 229.392 x 114.48 um
+(26,261 um2).
 
 ## Targets and results
 
@@ -23,8 +25,8 @@ is the flow at commit 5d4a0d1 on the RTL of e6fb1b8.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +19.9 ps worst setup slack, TNS 0 | route-1, `signoff` timing |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | +4.5 ps | route-1, `signoff` timing |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +28.2 ps worst setup slack, TNS 0 (route-1: +19.9) | route-2, `signoff` timing |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | +0.9 ps (route-1: +4.5) | route-2, `signoff` timing |
 | Placed timing at SS (trial netlist) | WNS no worse than -45 ps | +88.2 ps | place-1 |
 | Throughput | one score every 28 cycles | 28 cycles per score | `signoff` bench, `+test=workload` |
 | Latency, first beat to algorithm bits | at most 84 cycles, equal for every event | 69 cycles, spread 0 | `signoff` bench, `+test=workload` |
@@ -117,23 +119,19 @@ and needs no script of its own.
 
 ## Open items
 
-Signed off means SIGNOFF PASS from `signoff run signoff/majuro_adt.toml` and
-every own script passing. The last full run (record signoff-1 in `runs/`)
-printed SIGNOFF FAIL with 27 checks passed and one failed: drc, on rule
-M7.W.2 alone, which now stands in `signoff/pending`. The DRC deck ran on 58
-of the die's 288 windows, as `signoff` draws them.
+Signed off means SIGNOFF PASS from `signoff` and every own script passing.
+route-2 has SIGNOFF PASS. Still open:
 
-Open, with the figure and cause:
-
-- **DRC rule M7.W.2**, 111 markers in route-1 (`signoff/pending`). The via
-  stacks that drop the M9 straps onto the SRAMs' M4 supply bars leave M7 pads
-  0.932 um wide, over the deck's 0.64 um limit on an M7 shape. The fix, stacks
-  four cuts wide, needs a new floorplan and route, which has not run yet.
+- **Hold margin** at FF is only +0.9 ps on route-2. The ECO stage repairs
+  negative slack only, and its repair path (`ECO_HOLD_MARGIN`) has not been
+  run to a clean route (`runs/eco-1.rst`).
+- **Own scripts on route-2**: SLVT and gated-flop shares, utilization, clock
+  report, scan flush and workload power were measured on route-1; route-2
+  changed only the SRAM via stacks and was not measured again.
 - **`make signoff` from a clean checkout** has not been run as one command.
-  Its stages were run one after another on the same commits (synth-1 to
-  route-1 and eco-1), and `signoff` was run on the result.
-- **Hold buffers**: 3,450, mostly on the scan inputs, because the flow times
-  the shift paths with `scan_en` free. They cost area but no timing.
+  Its stages ran one after another on the same commits.
+- **Hold buffers**: about 3,430, mostly on the scan inputs, because the flow
+  times the shift paths with `scan_en` free.
 
 Weaknesses that stay listed:
 
