@@ -34,10 +34,17 @@ flow-final:
 
 # Repair the routed database and stream it again, as the variant eco
 # The ECO writes the database unchanged when nothing fails, so that sign-off
-# always reads the variant.
+# always reads the variant. It raises hold slack under ECO_HOLD_MARGIN (ps)
+# by threshold-voltage swaps, which keep the wiring. Flat timing at the top
+# can read hold inside a block some 4 to 6 ps worse than the block alone,
+# and the flow's extraction read hold 0.7 to 0.8 ps better than sign-off's
+# on route-2, so the margin is 8 ps.
+ECO_HOLD_MARGIN ?= 8
+
 flow-eco: flow-final
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(FLOW_RESULTS) run \
+	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(FLOW_RESULTS) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run \
 		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds

@@ -44,17 +44,165 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# Return the slower threshold-voltage twins of a cell, slowest first.
+# ASAP7 names each flavour by its suffix: R (regular) is the slowest, then
+# L (low) and SL (super-low). The twins share the footprint and every metal
+# shape, so a swap needs no new wiring.
+proc slower_vt_masters {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+        return {}
+    }
+    set order [dict get {SL {R L} L {R} R {}} $vt]
+    set twins {}
+    foreach twin $order {
+        if {[[ord::get_db] findMaster $stem$twin] ne "NULL" &&
+            [get_lib_cells -quiet */$stem$twin] ne ""} {
+            lappend twins $stem$twin
+        }
+    }
+    return $twins
+}
+
+# Tell whether a cell drives a clock net, as the tree's buffers and the
+# clock gates do
+proc drives_clock {db_inst} {
+    foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return the worst setup slack on a cell's pins, leaving out its clock pin
+proc cell_setup_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $inst] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+# Raise hold slack to the margin by moving the cells of the short paths,
+# launching flops included, to a slower threshold voltage where setup
+# allows. The clock tree is left alone. A swap stands only if every path
+# through the cell keeps setup_guard of setup slack, worst setup slack stays
+# at the guard or above, and worst hold slack does not fall. Returns the
+# number of cells swapped.
+proc hold_vt_swap {margin setup_guard} {
+    set block [ord::get_db_block]
+    set swapped 0
+    set setup_floor [expr {min([worst_slack -max], $setup_guard)}]
+    for {set round 1} {$round <= 3} {incr round} {
+        # Note the pins and cells first, because a swap invalidates paths
+        set ends {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            set cells {}
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL" || ![$pin is_driver]} {
+                    continue
+                }
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {$db_inst eq "NULL" || [$db_inst isBlock] || [drives_clock $db_inst]} {
+                    continue
+                }
+                lappend cells $inst
+            }
+            lappend ends [[$path_end vertex] pin] $cells
+        }
+        if {$ends eq ""} {
+            break
+        }
+        set round_swaps 0
+        foreach {end_pin cells} $ends {
+            foreach inst $cells {
+                if {[get_property $end_pin slack_min] >= $margin} {
+                    break
+                }
+                set name [get_full_name $inst]
+                set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+                set hold_before [worst_slack -min]
+                foreach twin [slower_vt_masters $master] {
+                    # Time in full after each swap: the incremental update
+                    # left worst slack stale after a flop was swapped and
+                    # swapped back, by some 900 ps.
+                    replace_cell $inst $twin
+                    sta::delays_invalid
+                    set setup_here [cell_setup_slack $inst]
+                    if {$setup_here >= $setup_guard &&
+                        [worst_slack -max] >= $setup_floor &&
+                        [worst_slack -min] >= $hold_before} {
+                        puts "ECO swap: $name $master -> $twin"
+                        incr round_swaps
+                        break
+                    }
+                    replace_cell $inst $master
+                    sta::delays_invalid
+                    puts [format "ECO kept: %s %s, since %s gives %.1f ps of setup there" \
+                              $name $master $twin $setup_here]
+                }
+            }
+        }
+        puts "ECO round $round: [expr {[llength $ends] / 2}] endpoints under $margin ps, $round_swaps cells swapped"
+        incr swapped $round_swaps
+        if {$round_swaps == 0} {
+            break
+        }
+    }
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        puts [format "ECO left under the margin: %s, %.1f ps" \
+                  [get_full_name [[$path_end vertex] pin]] [expr {[$path_end slack] * 1e12}]]
+    }
+    return $swapped
+}
+
 # Repair, unless nothing fails
-# ECO_HOLD_MARGIN raises the hold slack that counts as failing (ps).
+# ECO_HOLD_MARGIN is the hold slack that the ECO aims for (ps). Slack under
+# it but not negative is raised by threshold-voltage swaps only, which leave
+# the wiring as it is; negative slack gets hold buffers and a new route.
+# A swap keeps ECO_SETUP_GUARD of setup slack on the cell's paths (ps).
 set hold_margin 0
 if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-set setup_failing [expr {[worst_slack -max] < 0}]
-set hold_failing [expr {[worst_slack -min] < $hold_margin}]
+set setup_guard 20
+if {[env_var_exists_and_non_empty ECO_SETUP_GUARD]} {
+    set setup_guard $::env(ECO_SETUP_GUARD)
+}
+set setup_before [worst_slack -max]
+set setup_failing [expr {$setup_before < 0}]
 set design_failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set swapped 0
+if {!$setup_failing && !$design_failing && [worst_slack -min] < $hold_margin} {
+    set swapped [hold_vt_swap $hold_margin $setup_guard]
+    # Time the swapped design again in full on the routed parasitics, which
+    # a swap leaves valid since no net changes
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $source/6_final.spef
+    }
+    eco_figures "after the swaps"
+    if {$swapped > 0 && [worst_slack -max] < min($setup_guard, $setup_before)} {
+        utl::error FLW 951 "The threshold-voltage swaps took setup slack under the guard."
+    }
+}
+set hold_failing [expr {[worst_slack -min] < 0}]
 if {!$setup_failing && !$hold_failing && !$design_failing} {
-    puts "ECO: nothing to repair, the database is written unchanged"
+    if {$swapped == 0} {
+        puts "ECO: nothing to repair, the database is written unchanged"
+    } else {
+        puts "ECO: $swapped cells moved to a slower threshold voltage, the wiring is unchanged"
+    }
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit
