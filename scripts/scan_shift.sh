@@ -192,31 +192,8 @@ fi
 printf '%s\n' "${chains[@]}" | awk '{ print "scan_shift: chain " $2 ", " $3 " flops, " ($4 ? "inverting" : "not inverting") }'
 
 # Model the cells from Liberty
-# read_liberty skips the clock gates, whose function is a statetable, so
-# each gets a latch model here.
-libs=$platform/lib/NLDM
-reads=""
-for vt in RVT LVT SLVT; do
-  for part in AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
-      OA_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib SIMPLE_${vt}_TT_nldm_211120.lib.gz; do
-    [ -f "$libs/asap7sc7p5t_$part" ] || fail "missing $libs/asap7sc7p5t_$part"
-    reads="$reads read_liberty -ignore_miss_func $libs/asap7sc7p5t_$part;"
-  done
-done
-timeout 600 yosys -q -p "$reads write_verilog -noattr $build/cells.v" >"$build/cells.log" 2>&1 \
-  || fail "Yosys could not model the cells, see $build/cells.log"
-for gate in $(grep -o 'ICGx[0-9p]*_ASAP7_75t_[A-Z]*' "$netlist" | sort -u); do
-  cat <<VERILOG
-module $gate (input CLK, input ENA, input SE, output GCLK);
-  reg enable;
-  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;
-  assign GCLK = CLK & enable;
-endmodule
-VERILOG
-done >"$build/clock_gates.v"
-missing=$(comm -23 <(awk '/^ *[A-Za-z][A-Za-z0-9_]* +[\\A-Za-z_]/ && $1 !~ /^(module|input|output|wire|assign|reg)$/ { print $1 }' "$netlist" | sort -u) \
-  <(cat "$build/cells.v" "$build/clock_gates.v" | awk '/^module/ { sub(/\(.*/, "", $2); print $2 }' | sort -u) | grep -vx fakeram_256x64)
-[ -z "$missing" ] || fail "no model for $(echo $missing)"
+source "$(dirname "${BASH_SOURCE[0]}")/cell_models.sh"
+write_cell_models "$platform" "$netlist" "$build"
 
 # Build with the kit's SRAM model in place
 echo "scan_shift: building the simulation"
