@@ -11,7 +11,9 @@ endif
 export VERILOG_TOP_PARAMS = COLUMNS 8
 
 export WORK_HOME ?= build/flow
-export NUM_CORES  = 4
+# Eight threads: detailed routing then takes about 80 minutes and 25 GB,
+# so one run to GDS fits beside smaller jobs. Results repeat at a fixed count.
+export NUM_CORES  = 8
 export OR_SEED    = 7
 
 # Constraints
