@@ -508,3 +508,7 @@ Timing at the ports
 
 Every port is driven by the equivalent of ``BUFx2_ASAP7_75t_R`` and loaded with
 5 fF.
+
+For hold, every input and output has a minimum delay of 0 ps at the same
+reference: an input may change no earlier than its clock's mean arrival in
+the macro, and the macro holds each output until then.

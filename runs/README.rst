@@ -137,6 +137,14 @@ its own, in the file of the run's name.
      - 0
      - 0
      - 9855.7
+   * - eco-3
+     - trial: hold margin by threshold-voltage swaps on route-2, 6 ps
+     - +28.2
+     - 0
+     - +4.2 (sign-off +3.5)
+     - 0
+     - not run
+     - 9855.7
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
