@@ -145,6 +145,30 @@ its own, in the file of the run's name.
      - 0
      - not run
      - 9855.7
+   * - rebuild-1
+     - ``make signoff`` from a clean checkout: detailed route, fill, GDS
+     - +28.2
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9855.7
+   * - eco-4
+     - ECO stage of rebuild-1, 48 threshold-voltage swaps
+     - +28.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 9855.7
+   * - signoff-3
+     - sign-off of eco-4 in the clean checkout, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 9855.7
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -155,3 +179,7 @@ the clock tree came out as before. The clock tree runs were timed in
 sign-off's functional view, the global routes in the flow's view as the
 repair log reports them, and route-2 and eco-2 in the flow's view on the
 final report's SPEF, which the ECO stage reads.
+
+rebuild-1 repeats route-2 up to the routed database, pass for pass, from a
+clean checkout on eight threads; eco-4 is its ECO stage at the flow's 8 ps
+margin, and signoff-3 the sign-off inside the same ``make signoff``.

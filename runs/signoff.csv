@@ -9,10 +9,10 @@ majuro_adt,core_area_um2,26260.8
 majuro_adt,die_area_um2,28146.9
 majuro_adt,excepted_endpoints,5368
 majuro_adt,exceptions,16
-majuro_adt,hold_slack_ns,0.000894
+majuro_adt,hold_slack_ns,0.003479
 majuro_adt,max_delays_ns,0.891
 majuro_adt,period_ns,0.891
-majuro_adt,power_mw,72.5191
+majuro_adt,power_mw,72.5178
 majuro_adt,setup_slack_ns,0.028201
 majuro_adt,synth_cells,71373
 majuro_adt,timed_endpoints,31940

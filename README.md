@@ -9,40 +9,42 @@ bits east, 69 cycles after the crossing's strobe. It is a flat ASAP7 hard macro,
 
 ![Layout of majuro_adt](runs/layout.png)
 
-The layout of run route-2 gives **SIGNOFF PASS** from `signoff run
-signoff/majuro_adt.toml` (29 checks passed, frozen, antenna, rebuilt, levels
-and faults not applicable; record `runs/signoff-2.rst`), and the own scripts
-passed on the route-1 layout, which differs from route-2 only in the SRAM via
-stacks of the power grid. The RTL is frozen at commit e6fb1b8; from there on an
-RTL change needs a reason from a report, a review or a failing test. The die is
-234.792 x 119.88 um (28,147 um2) with a core of 229.392 x 114.48 um
-(26,261 um2).
+The layout of run rebuild-1, made by `make signoff` from a clean checkout of
+commit bd68009, gives **SIGNOFF PASS** from `signoff run
+signoff/majuro_adt.toml` (28 checks passed; lock, frozen, antenna, rebuilt,
+levels and faults not applicable; records `runs/rebuild-1.rst` and
+`runs/signoff-4.rst`), and every own script passes on it. The RTL is frozen at
+commit e6fb1b8; from there on an RTL change needs a reason from a report, a
+review or a failing test. The die is 234.792 x 119.88 um (28,147 um2) with a
+core of 229.392 x 114.48 um (26,261 um2).
 
 ## Targets and results
 
-Figures name the run that gave them. Runs are recorded in `runs/`; route-1
-is the flow at commit 5d4a0d1 on the RTL of e6fb1b8.
+Figures name the run that gave them. Runs are recorded in `runs/`; rebuild-1
+is `make signoff` at commit bd68009 on the RTL of e6fb1b8, and signoff-3 is
+the sign-off inside it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +28.2 ps worst setup slack, TNS 0 (route-1: +19.9) | route-2, `signoff` timing |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | +0.9 ps (route-1: +4.5) | route-2, `signoff` timing |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +28.2 ps worst setup slack, TNS 0 | signoff-3, `signoff` timing |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | +3.5 ps, on a `west_data` port path; +9.0 ps between registers | signoff-3, `signoff` timing |
 | Placed timing at SS (trial netlist) | WNS no worse than -45 ps | +88.2 ps | place-1 |
-| Throughput | one score every 28 cycles | 28 cycles per score | `signoff` bench, `+test=workload` |
-| Latency, first beat to algorithm bits | at most 84 cycles, equal for every event | 69 cycles, spread 0 | `signoff` bench, `+test=workload` |
-| Cells | about 50,000; ceiling 100,000 | 69,764 at synthesis, 75,107 placed and routed (no tap or fill) | synth-1, route-1 |
-| Starting utilization | 54% | 56.7% placed, 59.3% final (cells with taps and SRAMs) | place-1, route-1, `scripts/utilization.tcl` |
+| Throughput | one score every 28 cycles | 28 cycles per score | signoff-3, `signoff` bench, `+test=workload` |
+| Latency, first beat to algorithm bits | at most 84 cycles, equal for every event | 69 cycles, spread 0 | signoff-3, `signoff` bench, `+test=workload` |
+| Cells | about 50,000; ceiling 100,000 | 71,373 at synthesis, 75,084 placed and routed (no tap or fill) | rebuild-1, `scripts/cell_shares.tcl` |
+| Starting utilization | 54% | 56.7% placed, 59.3% final (cells with taps and SRAMs) | place-1, rebuild-1, `scripts/utilization.tcl` |
 | Outline | about 2:1, long side east-west | 2.00:1 (core) | place-1, `scripts/check_floorplan.tcl` |
-| Signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals end on M7 (500 um on M7); M8 ring and M9 straps | route-1, `signoff` routing |
-| SLVT share | at most 35% of cells | 32.8% synthesized, 26.5% final; no SLVT flop or clock buffer | route-1, `scripts/cell_shares.tcl` |
-| Gated flops | at least 90% | 98.7% synthesized, 98.8% final | route-1, `scripts/cell_shares.tcl` |
-| Idle power against full load | at most 15% | 11.3% (2.338 of 20.631 mW cell power) | route-1, `scripts/power_workloads.sh` |
-| Fill-pattern power against full load | at most 80% | 76.1% (15.703 of 20.631 mW) | route-1, `scripts/power_workloads.sh` |
-| Static IR drop per rail, 3.5 mW per SRAM | at most 3% | 1.20% (8.4 mV), at 72.5 mW in all, fed at the M9 pins | route-1, `signoff` ir |
-| Clock tree, `clk` at SS | (own measurement) | insertion 363.5 ps mean, skew 97.1 ps; SRAM clocks 1.6 to 31.3 ps ahead of their weight registers; 3,450 hold buffers (50 on SRAM inputs) | route-1, `scripts/clock_report.tcl` |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff` coverage |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | `signoff` mutants |
-| Scan | 16 chains, SRAMs untouched in shift | 16 chains (15 x 486 or 487 on `clk`, 187 on `ring_clk`) flushed; 2,048 SRAM words unchanged | route-1, `scripts/scan_shift.sh` |
+| Signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals end on M7; M8 ring and M9 straps | signoff-3, `signoff` routing |
+| SLVT share | at most 35% of cells | 32.8% synthesized, 26.5% final; no SLVT flop or clock buffer | rebuild-1, `scripts/cell_shares.tcl` |
+| Gated flops | at least 90% | 98.7% synthesized, 98.8% final | rebuild-1, `scripts/cell_shares.tcl` |
+| Idle power against full load | at most 15% | 11.4% (2.343 of 20.642 mW cell power) | rebuild-1, `scripts/power_workloads.sh` |
+| Fill-pattern power against full load | at most 80% | 76.1% (15.712 of 20.642 mW) | rebuild-1, `scripts/power_workloads.sh` |
+| Static IR drop per rail, 3.5 mW per SRAM | at most 3% | 1.20% on VSS (8.4 mV), 0.98% on VDD, at 72.5 mW in all, fed at the M9 pins | signoff-3, `signoff` ir |
+| Clock tree, `clk` at SS | (own measurement) | insertion 364.1 ps mean, skew 98.0 ps; SRAM clocks 3.4 to 31.3 ps ahead of their weight registers; 3,431 hold buffers (50 on SRAM inputs) | rebuild-1, `scripts/clock_report.tcl` |
+| Clock tree at sign-off | pin slew at most 60 ps, port register skew at most 44.55 ps | 40.3 ps, 23.9 ps | signoff-3, `signoff` clocks |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff-3, `signoff` coverage |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff-3, `signoff` mutants |
+| Scan | 16 chains, SRAMs untouched in shift | 16 chains (15 x 486 or 487 on `clk`, 187 on `ring_clk`) flushed; 2,048 SRAM words unchanged | rebuild-1, `scripts/scan_shift.sh` |
 
 Power figures use the SRAM's typical-only view and the typical corner, so they
 are estimates in the SRAM's share. The flow's own static drop analysis read
@@ -60,6 +62,8 @@ testbench (design, bench, coverage and mutants), the four-state reset
 simulation, the flow through global placement with its constraint and
 floorplan checks, the gated-flop and SLVT shares of the synthesized netlist,
 and `signoff run --early` on the placed database. It takes about 20 minutes.
+`make signoff` takes about 2 hours 15 minutes on eight threads, with a peak of
+25 GB in detailed routing (rebuild-1).
 
 | Target | What it does |
 |---|---|
@@ -120,18 +124,22 @@ and needs no script of its own.
 ## Open items
 
 Signed off means SIGNOFF PASS from `signoff` and every own script passing.
-route-2 has SIGNOFF PASS. Still open:
+rebuild-1 is signed off in that sense. Still open:
 
-- **Hold margin** at FF is only +0.9 ps on route-2. The ECO stage repairs
-  negative slack only, and its repair path (`ECO_HOLD_MARGIN`) has not been
-  run to a clean route (`runs/eco-1.rst`).
-- **Own scripts on route-2**: SLVT and gated-flop shares, utilization, clock
-  report, scan flush and workload power were measured on route-1; route-2
-  changed only the SRAM via stacks and was not measured again.
-- **`make signoff` from a clean checkout** has not been run as one command.
-  Its stages ran one after another on the same commits.
-- **Hold buffers**: about 3,430, mostly on the scan inputs, because the flow
+- **Hold margin at the west port**: the ECO stage raised hold slack to 8 ps
+  in the flow's view by 48 threshold-voltage swaps, which left +9.0 ps
+  between registers at sign-off, but four paths from `west_data` into
+  `u_capture/beat_data` stay under it (+3.5 to +7.4 ps at sign-off) against
+  the ports' minimum input delay of 0 ps. The worst already runs through
+  three RVT buffers, so only a hold buffer and a new route would raise it,
+  and that repair path of the ECO stage has not been run to a clean route
+  (`runs/eco-1.rst`, `runs/eco-3.rst`).
+- **Hold buffers**: 3,431, mostly on the scan inputs, because the flow
   times the shift paths with `scan_en` free.
+- **DRC sample**: each sign-off run checks 58 of the die's 288 windows with
+  the kit's deck. The ECO stage's swaps from LVT to RVT remove only the LVT
+  implant (layer 98; the kit's GDS of BUFx2 and SDFHx1 differs in nothing
+  else), and were judged only where the draw's windows fell.
 
 Weaknesses that stay listed:
 
@@ -149,5 +157,8 @@ Weaknesses that stay listed:
   SRAM, so they are estimates.
 - M8 is a ring in the die margin rather than straps across the core, because
   M8 straps over the rows blocked the via stacks from M9 to the rails.
-- The design has 75,107 cells against the plan's estimate of about 50,000;
+- The design has 75,084 cells against the plan's estimate of about 50,000;
   eight columns are still the nearest choice (runs/synth-1.rst).
+- The three testbenches (`tb/majuro_adt_tb.sv`, `tests/reset_x_tb.sv`,
+  `tests/scan_shift_tb.sv`) each declare the top's ports and instance in full,
+  which `duplicates` reports as repeated code.
