@@ -12,8 +12,10 @@ bits east, 69 cycles after the crossing's strobe. It is a flat ASAP7 hard macro,
 The layout of run rebuild-1, made by `make signoff` from a clean checkout of
 commit bd68009, gives **SIGNOFF PASS** from `signoff run
 signoff/majuro_adt.toml` (28 checks passed; lock, frozen, antenna, rebuilt,
-levels and faults not applicable; records `runs/rebuild-1.rst` and
-`runs/signoff-4.rst`), and every own script passes on it. The RTL is frozen at
+levels and faults not applicable; record `runs/rebuild-1.rst`), and every own
+script passes on it. The same sign-off with `--record` in the working tree,
+where the locked limits' copy can be compared, passed with lock too
+(`runs/signoff-4.rst`). The RTL is frozen at
 commit e6fb1b8; from there on an RTL change needs a reason from a report, a
 review or a failing test. The die is 234.792 x 119.88 um (28,147 um2) with a
 core of 229.392 x 114.48 um (26,261 um2).
@@ -128,9 +130,9 @@ rebuild-1 is signed off in that sense. Still open:
 
 - **Hold margin at the west port**: the ECO stage raised hold slack to 8 ps
   in the flow's view by 48 threshold-voltage swaps, which left +9.0 ps
-  between registers at sign-off, but four paths from `west_data` into
-  `u_capture/beat_data` stay under it (+3.5 to +7.4 ps at sign-off) against
-  the ports' minimum input delay of 0 ps. The worst already runs through
+  between registers at sign-off, but paths from `west_data` into
+  `u_capture/beat_data` stay under it: four in the flow's view, five at
+  sign-off (+3.5 to +7.4 ps), against the ports' minimum input delay of 0 ps. The worst already runs through
   three RVT buffers, so only a hold buffer and a new route would raise it,
   and that repair path of the ECO stage has not been run to a clean route
   (`runs/eco-1.rst`, `runs/eco-3.rst`).
