@@ -78,3 +78,9 @@ max = 84
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline fixed at RTL freeze: a core of 54% starting utilization for the
+# synthesized cells and SRAMs, about 2:1, and the supply ring's margin
+[[goal]]
+figure = "die_area_um2"
+max = 28200
