@@ -1,15 +1,27 @@
 Majuro-ADT integration notes
 ============================
 
-``majuro_adt`` is delivered as a hard macro for the top level of the trigger
-ASIC. This document tells you what you receive, and what the macro expects from
-the chip around it. The ports and registers are in the Majuro-ADT interface
-document, and the function in the Majuro-ADT specification.
+``majuro_adt`` is the anomaly-detection trigger engine of the Level-1 global
+trigger ASIC, delivered as a flat ASAP7 hard macro with eight
+``fakeram_256x64`` weight SRAMs inside. It takes the objects of the object
+sorter on its west edge every crossing and sends the algorithm bits, the score
+and the crossing number to the decision logic on its east edge. The ports, the
+register map and the ring frame are in the Majuro-ADT interface document, and
+the function in the Majuro-ADT specification.
+
+Figures are those of the signed-off run rebuild-1, whose sign-off is
+signoff-3. They are collected in the tables marked with the run, and each is
+taken from the final layout unless the table says otherwise.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff`` from the final layout:
+``make flow-all`` builds the final layout, and ``make handoff`` then writes
+every view from it into ``build/handoff``. The target ends with its own check
+of the views (``make check-views``): the GDS must be the final one, the
+abstract must match the database's pins, each SDC must read back without
+an installed file, the netlist is timed flat with each SPEF, and each Liberty
+view is timed as a black box in a small top.
 
 .. list-table::
    :header-rows: 1
@@ -17,82 +29,434 @@ Views
    * - File
      - Contents
    * - ``majuro_adt.gds``
-     - layout, with the eight ``fakeram_256x64`` cells as references
+     - the final layout. The eight SRAMs are empty references to
+       ``fakeram_256x64``, so merge the SRAM's own layout at the chip level.
    * - ``majuro_adt.lef``
-     - abstract: outline, pins, obstructions on M1 to M9
-   * - ``majuro_adt_slow.lib``, ``majuro_adt_typical.lib``, ``majuro_adt_fast.lib``
-     - timing models, each written in a session with only that corner loaded
+     - abstract with the outline, the pins and the obstructions (see Routing
+       over the macro)
+   * - ``majuro_adt_slow.lib``, ``majuro_adt_typical.lib``,
+       ``majuro_adt_fast.lib``
+     - timing models, one corner each, in the functional mode
    * - ``majuro_adt.v``
-     - the signed-off netlist, without tap and fill cells
-   * - ``majuro_adt_slow.spef`` and the other corners
+     - the signed-off netlist without tap and fill cells
+   * - ``majuro_adt_slow.spef``, ``majuro_adt_typical.spef``,
+       ``majuro_adt_fast.spef``
      - parasitics extracted from the final layout
-   * - ``majuro_adt_func.sdc``
-     - the functional constraints as read by the timer
+   * - ``majuro_adt_func_CORNER.sdc``, ``majuro_adt_shift_CORNER.sdc``
+     - the constraints of each mode as the timer reads them at each corner
 
-The timing models are written with ideal input edges, so that your own drivers
-are not counted twice. The SRAM's view is typical only, so its arcs carry a
-10% derate in the macro's own sign-off. Figures that rest on that view are
-estimates.
+The timing models take the clock tree inside the macro into account, so every
+arc counts from the ``clk`` or ``ring_clk`` pin. Their port figures are timed
+with the sign-off derates (5% on cells and nets, 10% on the SRAM) and without
+clock uncertainty. The SDC's input drivers are left out, so that your own
+drivers are not counted twice. Liberty holds one delay per arc, so the fast
+view carries the early clock-to-output delay, for hold, and the slow and
+typical views the late one. ASAP7 has one set of extraction rules, so the
+three SPEF files carry the same parasitics.
 
-Placement and pins
-------------------
+The SDC files are the macro's own constraints. Use them to time the netlist
+flat, and use the Liberty views for the macro as a block.
 
-The macro is a rectangle of about 2:1, long side east-west. The object inputs
-(``west_*``) are on the west edge, the results (``east_*``) on the east edge,
-and clocks, resets, the ring and scan on the north edge. Place it with the
-object sorter to its west and the decision logic to its east. Signals use M1 to
-M7 inside the macro, so you can route over it on M8 and M9 only where the
-macro's straps leave room.
+Outline and pins
+----------------
+
+The die is 234.792 x 119.88 um with its origin at the lower left, the long
+side east-west. The core lies 2.7 um inside every edge, and the margin holds
+only the supply ring. The SRAMs form one row along the south edge of the
+core.
+
+Every signal pin is a 0.024 x 0.084 um shape on the die edge. Pins on the
+west and east edges are on M4, pins on the north edge on M5, and the south
+edge has none. The positions below give the lower edge of the first pin and
+the upper edge of the last, along the edge. Buses on one edge can overlap
+each other, so take the exact positions from the abstract.
+
+.. list-table:: Pins of rebuild-1
+   :header-rows: 1
+
+   * - Ports
+     - Width
+     - Side
+     - Layer
+     - Position (um)
+   * - ``west_data``
+     - 128
+     - west
+     - M4
+     - y 93.120 to 119.064
+   * - ``west_valid``, ``west_strobe``
+     - 1 each
+     - west
+     - M4
+     - y 100.704, 100.896
+   * - ``west_filled``, ``west_orbit``
+     - 1 each
+     - west
+     - M4
+     - y 72.192, 72.384
+   * - ``east_crossing``
+     - 12
+     - east
+     - M4
+     - y 69.600 to 73.752
+   * - ``east_valid``
+     - 1
+     - east
+     - M4
+     - y 69.888
+   * - ``east_algo``
+     - 8
+     - east
+     - M4
+     - y 70.656 to 77.976
+   * - ``east_score``
+     - 18
+     - east
+     - M4
+     - y 76.224 to 91.320
+   * - ``clk``
+     - 1
+     - north
+     - M5
+     - x 214.752
+   * - ``ring_clk``
+     - 1
+     - north
+     - M5
+     - x 123.648
+   * - ``rst_n``, ``ring_rst_n``
+     - 1 each
+     - north
+     - M5
+     - x 126.240, 124.320
+   * - ``ring_in``, ``ring_out``
+     - 1 each
+     - north
+     - M5
+     - x 119.232, 115.968
+   * - ``ring_shift``, ``ring_update``
+     - 1 each
+     - north
+     - M5
+     - x 111.456, 118.944
+   * - ``scan_en``, ``scan_mode``
+     - 1 each
+     - north
+     - M5
+     - x 231.360, 125.664
+   * - ``scan_in``
+     - 16
+     - north
+     - M5
+     - x 21.888 to 198.648
+   * - ``scan_out``
+     - 16
+     - north
+     - M5
+     - x 41.952 to 214.488
+   * - ``VDD``, ``VSS``
+     - 26 shapes each
+     - inside
+     - M9
+     - see Power
+
+Place the macro with the object sorter to its west and the decision logic to
+its east.
+
+Routing over the macro
+----------------------
+
+Inside the macro, signals use M2 to M7 and the clock tree M4 to M7. The
+supplies use M1 and M2 rails, an M8 and M9 ring in the margin and M9 straps
+across the core. The abstract blocks M1 to M7 over the whole macro. On M8 and
+M9 it blocks only the grid's own shapes: the M8 sides of the ring in the north
+and south margins, the small M8 pads of the via stacks under each M9 strap,
+and the M9 straps and ring sides, which are the supply pins. You can therefore
+route over the macro on M8 between the pads and on M9 between the straps. The
+macro's signals run almost entirely below M7 (394 um of its 352,221 um of
+signal wire is on M7, signoff-3), so such wires couple little to them.
+
+The macro needs no halo of its own, because its outline already contains the
+ring margin and no shape of the macro lies outside it. Leave a routing
+channel in front of the west, east and north edges for the pin buses.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on the M9 straps. Feed each strap from the chip's
-grid. The macro's own static drop is part of the chip's 3% budget, so leave
-room for it in the top-level grid: the macro's share is given in the README,
-measured with 3.5 mW for each SRAM.
+``VDD`` and ``VSS`` are the macro's supply pins, both on M9. Each net has 24
+straps, 1 um wide, that run the full height of the die from y = 0.3 to
+119.58 um, and the two vertical sides of its ring, 0.6 um wide. Together
+these are the 26 pin shapes of each net. The straps alternate between the
+nets, with one strap of each net every 8.4 to 12 um. Two straps of each net
+cross every SRAM. Inside, the M9 straps reach the M1 and M2 rails and the
+SRAMs' M4 supply bars through via stacks, and the M8 ring ties the straps
+together at the north and south ends. The macro has no M8 strap across the
+core, because one would block the via stacks beneath it.
 
-Clocks and resets
------------------
+Connect your grid to every M9 pin shape of both nets, for example with
+horizontal straps on the Pad layer across the macro and V9 cuts onto the M9
+straps. The drop figures below assume ideal supplies on all 26 shapes of
+each net over their whole length, so the drop of your grid up to the straps
+adds to them.
 
-``clk`` runs at 0.891 ns, 28 times the LHC crossing clock, and ``ring_clk`` at
-20 ns or slower, with no phase relation. The macro's clock tree is built inside
-it: its insertion delay is in the README and in the timing models, so balance
-the chip's tree to it.
+.. list-table:: Static drop, signoff-3
+   :header-rows: 1
 
-Both resets are asynchronous and active low. Hold ``rst_n`` low for at least
-80 ns and 8 ``clk`` cycles, and ``ring_rst_n`` for at least 4 ``ring_clk``
-cycles, with both clocks running. A core reset keeps the weights in the SRAMs
-but clears every parameter register, so reload the parameters over the ring
-after it.
+   * - Figure
+     - Value
+   * - supply
+     - 0.7 V (typical corner)
+   * - power assumed
+     - 72.5 mW on the full workload: 20.8 mW in the standard cells and
+       51.7 mW in the SRAMs (their Liberty view's 23.7 mW plus 3.5 mW
+       added for each SRAM)
+   * - current
+     - about 104 mA in each net
+   * - worst drop, ``VSS``
+     - 1.20% (8.4 mV)
+   * - worst drop, ``VDD``
+     - 0.98% (6.9 mV)
+   * - limit inside the macro
+     - 3% per rail
 
-Object sorter
--------------
+Clocks
+------
 
-The sorter must send the strobe every 28 ``clk`` cycles, forward the orbit
-marker (``west_orbit``) with the strobe of bunch 0 of every orbit, and send no
-beats for an empty crossing. The macro checks the strobes, the beats and the
-orbit marker, and reports faults in its sticky status bits, but it cannot stall
-the sorter.
+``clk`` runs at 0.891 ns, 28 cycles per LHC crossing, and ``ring_clk`` at
+20 ns or slower, with no phase relation between them. Both trees are built
+inside the macro from the ``clk`` and ``ring_clk`` pins. Balance your tree to
+the insertion delays below. The timing models already contain them.
 
-Ring controller
----------------
+.. list-table:: Clock arrival at the registers, rebuild-1 and signoff-3
+   :header-rows: 1
 
-The macro is one node of the daisy-chained parameter ring, with a 96-bit frame.
-To load it, stop the engine (``CONTROL.run`` = 0), wait for ``STATUS.DRAINED``,
-write the model slot, the parameters and the weights, and set ``run`` again.
-Poll each command as the interface document describes: shift the next frame
-in, look at the one that comes out, and apply a new command only after the
-previous one has come back with done = 1. A frame with refused = 1 means that
-the command you applied meanwhile was dropped.
+   * - Clock
+     - Corner
+     - Mean arrival, sign-off (ps)
+     - Flops: min, mean, max (ps)
+     - Skew among the flops (ps)
+   * - ``clk``
+     - slow
+     - 339.4
+     - 311.2, 364.1, 409.2
+     - 98.0
+   * - ``clk``
+     - typical
+     - 254.4
+     - not reported
+     - not reported
+   * - ``clk``
+     - fast
+     - 205.4
+     - 165.2, 191.4, 213.1
+     - 47.9
+   * - ``ring_clk``
+     - slow
+     - 189.3
+     - 183.4, 203.8, 207.3
+     - 23.9
+   * - ``ring_clk``
+     - typical
+     - 140.5
+     - not reported
+     - not reported
+   * - ``ring_clk``
+     - fast
+     - 112.5
+     - 97.4, 104.6, 106.9
+     - 9.5
+
+The mean arrival comes from sign-off's clocks check. It is taken midway
+between the early and late arrival at the registers, leaving out the clock
+gates and the SRAMs. The flop columns come from ``scripts/clock_report.tcl``
+on the final layout, with late arrivals at the slow corner and early ones at
+the fast corner, over the 7,298 flops on ``clk`` and 189 on ``ring_clk``. The
+typical corner was not in that report. The 182 registers on ``clk`` port paths
+lie within 23.9 ps of the mean at the slow corner, 16.8 ps at the typical and
+12.8 ps at the fast corner, against a limit of 44.55 ps.
+
+Timing at the ports
+-------------------
+
+The port budgets in the interface document, section Timing at the ports, are
+given against the mean clock arrival at the macro's registers, not against
+the clock pin. To refer them to the ``clk`` pin, add the mean arrival of the
+corner. The table does this for the ``clk`` ports, in ps after the rising
+edge at the ``clk`` pin. The ring and scan ports take 40% of their clock's
+period on each side, from that clock's mean arrival in the same way.
+
+.. list-table:: Port windows at the clk pin, signoff-3
+   :header-rows: 1
+
+   * - Corner
+     - ``west_*`` valid by
+     - ``west_*`` changes no earlier than
+     - ``east_*`` valid by
+     - ``east_*`` changes no earlier than
+   * - slow
+     - 739.4
+     - 339.4
+     - 785.4
+     - 339.4
+   * - typical
+     - 654.4
+     - 254.4
+     - 700.4
+     - 254.4
+   * - fast
+     - 605.4
+     - 205.4
+     - 651.4
+     - 205.4
+
+The ``west_*`` hold margin is small: the worst hold slack of the macro is
++3.5 ps at the fast corner, on a ``west_data`` path into the capture
+registers (signoff-3). Keep every west input stable until the time in the
+table.
+
+The resets are asynchronous and are bounded to one core period (891 ps) from
+their pins into the reset synchronizers. ``scan_en`` and ``scan_mode`` are
+static in functional use. The macro's timing exceptions are listed in the
+specification, section Timing exceptions.
+
+Resets and start-up
+-------------------
+
+Both resets are asynchronous and active low, and each enters its own
+synchronizer. Hold ``rst_n`` low for at least 80 ns and 8 ``clk`` cycles and
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with both clocks running.
+What each reset clears and keeps, and how a reset meets a transfer on the
+ring, is in the specification, section Resets.
+
+Start the macro as follows:
+
+#. Hold ``scan_en`` and ``scan_mode`` at 0.
+#. Start ``clk`` and ``ring_clk`` with both resets low, and keep the resets
+   low for their minimum times.
+#. Release the resets. The core takes its first ``west_strobe`` at the fifth
+   rising ``clk`` edge after ``rst_n`` rises, and the ring side its first
+   ``ring_shift`` or ``ring_update`` at the fifth ``ring_clk`` edge after
+   ``ring_rst_n`` rises.
+#. Load the parameters and the weights over the ring. After reset ``run`` is 0
+   and the engine is drained, so every write is accepted.
+#. Write ``CONTROL.run`` = 1. Capture starts at the next strobe.
+#. Clear the sticky bits of ``STATUS`` and watch them from then on.
+
+A core reset keeps the weights in the SRAMs but clears every parameter
+register, so reload the parameters after it. The weights are never reset,
+so load them after power-up.
+
+Loading parameters
+------------------
+
+The macro is one node of the daisy-chained parameter ring, with a 96-bit
+frame. Stop the engine (``CONTROL.run`` = 0) and wait for ``STATUS.DRAINED``
+before you write the model slot, the parameters or the weights, and set
+``run`` again afterwards. Poll each command as the interface document
+describes in section Handshake, and resend a command whose frame comes back
+with refused = 1.
+
+One model takes 324 writes: 208 weight words (26 for each column), 48 ``NORM``,
+48 ``BIAS``, 8 ``THRESHOLD`` and 8 ``PRESCALE`` entries, and ``SHIFTS``,
+``MODEL_SLOT``, ``CROSSING_OFFSET`` and ``CONTROL``. With this node alone on
+the ring, each command takes its 96 shifts and about 4 cycles for the result,
+so a full load takes about 0.65 ms at 50 MHz. Other nodes on the ring
+lengthen the frame path accordingly.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on
-``clk`` and chain 15 on ``ring_clk``. Shift with ``scan_en`` = 1 and
-``scan_mode`` = 1 at up to 100 MHz on both clocks. The chains are built from
-scan flops with an inverting output, so a chain may invert its data: the chain
-report of the flow gives each chain's length and polarity. While ``scan_en`` is
-high the SRAMs are neither read nor written. In functional use tie ``scan_en``
-and ``scan_mode`` to 0.
+Every flop except the four with an asynchronous clear in the reset
+synchronizers, 7,483 in all, sits on one of sixteen chains from
+``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks. Each scan flop
+passes its inverted output on, so a chain with an odd number of flops
+inverts its data.
+
+.. list-table:: Scan chains of rebuild-1
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+     - ``clk``
+     - 486
+     - as shifted in
+   * - 2, 4, 7, 9, 12, 14
+     - ``clk``
+     - 487
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 187
+     - inverted
+
+To shift, set ``scan_mode`` = 1 (test mode, which bypasses the reset
+synchronizers so that the internal resets follow the reset pins) and
+``scan_en`` = 1. The shift mode is signed off with both clocks at 10 ns
+(100 MHz) and 40% of the period on each side of the scan ports. While
+``scan_en`` is 1 every clock gate passes its clock and the SRAMs are neither
+read nor written. ``scripts/scan_shift.sh`` flushed every chain of the final
+netlist at 10 ns and found all 2,048 SRAM words unchanged (rebuild-1).
+Capture cycles (``scan_en`` = 0 with ``scan_mode`` = 1) have no timing mode
+of their own.
+
+Note that the ASAP7 platform's Liberty makes the clock gates' clock arc
+depend on their test enable. If you time the shift mode in OpenSTA with that
+Liberty as shipped and ``scan_en`` held at 1, the timer disables the arc and
+every register behind a clock gate loses its clock. Sign-off times the shift
+mode with that condition removed from its copy of the Liberty.
+
+What rests on an estimate
+-------------------------
+
+* The SRAM has a typical-only timing view, which is used unchanged at the
+  slow and fast corners with a 10% derate on its arcs. Paths to and from the
+  SRAMs are therefore estimates.
+* The SRAM's power is its Liberty view's figure plus 3.5 mW for each SRAM,
+  so the power and the static drop above are estimates in the SRAMs' share.
+* Power comes from an activity dump without cell delays, so glitch power is
+  left out.
+* Sign-off runs the kit's DRC deck on 58 of the die's 288 windows. Run the
+  deck over the whole macro at the chip level.
+
+Workload power
+--------------
+
+The testbench's three workloads are described in the specification, section
+Workloads. The cell power below is from ``scripts/power_workloads.sh`` at the
+typical corner with the final parasitics (rebuild-1). The SRAM figure is the
+estimate of 3.5 mW for each of the eight SRAMs, and it does not follow the
+workload.
+
+.. list-table:: Workload power, rebuild-1
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - SRAMs, estimate (mW)
+     - Total (mW)
+     - Cells against full
+     - Total against full
+   * - full
+     - 20.642
+     - 28.0
+     - 48.6
+     - 100%
+     - 100%
+   * - fill
+     - 15.712
+     - 28.0
+     - 43.7
+     - 76.1%
+     - 89.9%
+   * - idle
+     - 2.343
+     - 28.0
+     - 30.3
+     - 11.4%
+     - 62.4%
+
+The project's targets apply to the cell power: idle at most 15% and fill at
+most 80% of full.

@@ -523,3 +523,188 @@ eight SRAMs of 16.72 x 42 um take 5,617 um2, so the core is sized as follows.
   straps together, because an M8 strap across the rows would block the via
   stacks from M9 to the rails beneath it. The block is fed at its M9 pins, and
   the static drop limit is 3% per rail with 3.5 mW per SRAM.
+
+Timing constraints
+------------------
+
+Each mode has its own SDC: ``majuro_adt_func.sdc`` for functional operation
+and ``majuro_adt_shift.sdc`` for scan shift. Both derate cells and nets by 5%
+and the SRAM by 10%, because its view is typical only. The functional SDC
+gives the port budgets of the interface document, section Timing at the ports,
+and the shift SDC gives every clocked port 40% of the 10 ns period on each
+side. Both count the budgets from the mean clock arrival at the registers. The
+flow reads the functional SDC with ``scan_en`` and ``scan_mode`` free, so that
+the shift paths are timed and repaired in the same run. Sign-off reads it with
+both held at 0.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Sign-off counts 16 exceptions, eight in each mode, and 5,368 excepted
+endpoints against 31,940 timed endpoints (signoff-3). Both totals add the two
+modes, and an endpoint is counted once for each exception that covers it, so
+the bound and the hold exception of one path count it twice. Case analysis
+counts as an exception but covers no endpoint in that figure. The endpoints
+below are those that sign-off found for each exception on the final layout of
+rebuild-1. A separate count with OpenSTA on the same layout and its SPEF, with
+the Liberty that sign-off reads, gave the same figures. The flow-only
+exception is not in the sign-off count. Its endpoints were counted on that
+layout in the flow's view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 15 10 9 35
+
+   * - Mode
+     - Command
+     - From
+     - To
+     - Endpoints
+     - Reason
+   * - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     -
+     - none
+     - The shift enable is low in functional use.
+   * - func
+     - ``set_case_analysis 0``
+     - ``scan_mode``
+     -
+     - none
+     - The test mode is low, so that the reset synchronizers are used.
+   * - func
+     - ``set_max_delay 891 -ignore_clock_latency``
+     - ``rst_n``, ``ring_rst_n``
+     - any
+     - 6
+     - The resets are asynchronous, so their input delay names no clock. The
+       bound holds them to one core period into their synchronizers.
+   * - func
+     - ``set_false_path -hold``
+     - ``rst_n``, ``ring_rst_n``
+     - any
+     - 6
+     - Assertion is asynchronous and release is retimed by the synchronizer.
+   * - func
+     - ``set_max_delay 891 -ignore_clock_latency``
+     - clock ``clk``
+     - clock ``ring_clk``
+     - 68
+     - The acknowledge and the core's reset state pass two-flop
+       synchronizers, and the result and status stay still while the
+       acknowledge is high. Only the skew among their bits must stay within a
+       core period.
+   * - func
+     - ``set_max_delay 891 -ignore_clock_latency``
+     - clock ``ring_clk``
+     - clock ``clk``
+     - 83
+     - The request passes a two-flop synchronizer, and the held word stays
+       still while the request is high. The bound is as above.
+   * - func
+     - ``set_false_path -hold``
+     - clock ``clk``
+     - clock ``ring_clk``
+     - 68
+     - The clocks are asynchronous and have no fixed phase.
+   * - func
+     - ``set_false_path -hold``
+     - clock ``ring_clk``
+     - clock ``clk``
+     - 83
+     - As above.
+   * - func, flow only
+     - ``set_false_path -setup``
+     - ``scan_en``, ``scan_mode``
+     - clock ``ring_clk``
+     - 289
+     - The controls stay still while the clocks run, and the core tree's
+       latency would fill most of the crossing bound. Hold stays timed.
+   * - shift
+     - ``set_case_analysis 1``
+     - ``scan_en``
+     -
+     - none
+     - Every scan flop takes its scan input and no SRAM is accessed.
+   * - shift
+     - ``set_case_analysis 1``
+     - ``scan_mode``
+     -
+     - none
+     - The reset synchronizers are bypassed.
+   * - shift
+     - ``set_max_delay 891 -ignore_clock_latency``
+     - ``rst_n``, ``ring_rst_n``
+     - any
+     - 2,377
+     - With the synchronizers bypassed, the resets reach every synchronously
+       reset register directly.
+   * - shift
+     - ``set_false_path -hold``
+     - ``rst_n``, ``ring_rst_n``
+     - any
+     - 2,377
+     - The resets are asynchronous to both clocks.
+   * - shift
+     - ``set_max_delay 891 -ignore_clock_latency``
+     - clock ``clk``
+     - clock ``ring_clk``
+     - 67
+     - As in functional mode.
+   * - shift
+     - ``set_max_delay 891 -ignore_clock_latency``
+     - clock ``ring_clk``
+     - clock ``clk``
+     - 83
+     - As in functional mode.
+   * - shift
+     - ``set_false_path -hold``
+     - clock ``clk``
+     - clock ``ring_clk``
+     - 67
+     - As in functional mode.
+   * - shift
+     - ``set_false_path -hold``
+     - clock ``ring_clk``
+     - clock ``clk``
+     - 83
+     - As in functional mode.
+
+In functional mode the resets reach six endpoints: the asynchronous clears of
+the two flops of each reset synchronizer, and the test-mode input of each
+reset multiplexer, where case analysis stops the path. In shift mode
+``scan_mode`` = 1 passes the reset ports straight to the synchronously reset
+registers, which gives 2,246 data pins, 127 clock-gate enables and the four
+clears.
+
+From ``clk`` to ``ring_clk`` the crossings end at the 66 frame bits that take
+the core's result and status, at the acknowledge synchronizer and, in
+functional mode only, at the synchronizer of the core's reset state. In shift
+mode that synchronizer is fed from the reset port through the bypass, so it
+falls under the reset bound. From ``ring_clk`` to ``clk`` they end at the 82
+command, address and data registers that take the held word, and at the
+request synchronizer. These are the crossings listed under Clocks and rates,
+and no other path joins the two clocks in either mode. The flow-only exception
+ends at the scan enables of the 187 scan flops and two clock gates on
+``ring_clk``, at 99 of their data pins and at one clock-gate enable.
+
+Each exception names ports or whole clocks, and none covers a path that it
+does not need. Naming the crossing registers in place of the clocks would
+cover the same 68, 67 and 83 endpoints and would tie the SDC to synthesized
+instance names. A new path between the clocks cannot hide under the clock-wide
+form, because sign-off's crossings check fails on any crossing in functional
+mode that its configuration does not list, and the excepted endpoints of both
+modes are a recorded figure.
+
+No exception lies inside one clock. The crossing exceptions join two
+asynchronous clocks, and the reset exceptions start at ports that no clock
+times, so no false or multicycle path inside a clock needs a proof. The
+crossings rest on the handshake described under Ring commands. The holding
+register is loaded only when an update is accepted, which needs the request
+low, and it is not loaded again before the ring side has seen the acknowledge
+fall. The core writes the result and status no later than the ``clk`` edge
+that raises the acknowledge, and starts no new command before the acknowledge
+has fallen. Sign-off's crossings check confirms the structure of all 155
+crossings (signoff-3), and the testbench checks every transfer end to end, but
+no assertion checks the stability of the held word or the result on its own.
