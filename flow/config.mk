@@ -87,8 +87,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
-# Build the tree from LVT buffers, so that no clock buffer is SLVT
+# Build the tree from LVT buffers, so that no clock buffer is SLVT, and
+# leave the branches below the clock gates to the hook. With insertion
+# delay on, the tree builder put up to two delay buffers ahead of each gate
+# from its own estimate of the branch below, and the gates' clocks then
+# spread over 118 ps at the slow corner (cts-2).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {$(CTS_BUF_LIST)}
 
 # Routing
 # Fill with plain filler cells only, because decap cells carry M1 shapes

@@ -129,3 +129,25 @@ proc scan_loads {net} {
     }
     return $found
 }
+
+# Move a first stage away from the chain's end
+proc scan_clear_chain_end {chain first_stages} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        if {![dict exists $first_stages [lindex $chain $index]]} {
+            set inst [lindex $chain $index]
+            return [concat [lreplace $chain $index $index] [list $inst]]
+        }
+    }
+    utl::error FLW 921 "Every flop of a chain is a synchronizer first stage."
+}
+
+# Return a flop's QN net, creating it if QN is open
+proc scan_output_net {block inst} {
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $qn connect $net
+    }
+    return $net
+}

@@ -1,21 +1,28 @@
 # After the clock tree
 
-# Return the rising arrival at a pin in ps, late or early, at one corner
-proc rise_arrival {pin corner side} {
+# Return {clock arrival} of the rising edge at a clock pin in ps, late or
+# early, at one corner
+proc rise_arrival_clock {pin corner side} {
     set vertex [lindex [$pin vertices] 0]
     set found {}
     set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {[lindex [split [$path tag]] 1] eq $corner} {
-            lappend found [expr {[$path arrival] * 1e12}]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> path_corner clock] && $path_corner eq $corner} {
+            lappend found [list $clock [expr {[$path arrival] * 1e12}]]
         }
     }
     $paths finish
+    return [lindex [lsort -real -decreasing -index 1 $found] [expr {$side eq "max" ? 0 : "end"}]]
+}
+
+# Return the rising arrival at a pin in ps, late or early, at one corner
+proc rise_arrival {pin corner side} {
+    set found [rise_arrival_clock $pin $corner $side]
     if {![llength $found]} {
         utl::error FLW 940 "No $corner clock arrival at [get_full_name $pin]."
     }
-    return [tcl::mathfunc::$side {*}$found]
+    return [lindex $found 1]
 }
 
 # Return the mean rising arrival over a list of pins
@@ -255,6 +262,102 @@ dict for {column data} $columns {
         $sram_slow $registers_slow $sram_fast $registers_fast [string map {\\ ""} [$net getName]]]
 }
 
+# Balance the branches below the clock gates
+# Built without insertion delay, the tree reaches every clock gate within
+# about 20 ps, but a gate's own branch takes 75 to 130 ps with its size, and
+# the free registers come some 90 ps ahead of the gated ones. A branch whose
+# latest flop is 13 ps or more ahead of the latest in the tree gets BUFx2
+# delay buffers, of about 25 ps each at the slow corner, in front of its
+# gate. Free registers get them in front of their clock pins, shared by the
+# registers of one leaf net, because a leaf of the gates' tree can clock a
+# few registers too. Branches on one net share what they have in common,
+# through a BUFx4 at the middle of their gates. A round counts against the
+# first round's latest flop, rounding so that no branch passes it by more
+# than 12 ps, and the next round measures again.
+set heads [dict create]
+set sinks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set gate [gate_above [$clock_iterm getNet]]
+    if {$gate ne "NULL"} {
+        dict set heads [$gate getName] [list [$gate findITerm CLK]]
+        dict lappend sinks [$gate getName] $pin
+    } else {
+        set key "leaf [[$clock_iterm getNet] getName]"
+        dict lappend heads $key $clock_iterm
+        dict lappend sinks $key $pin
+    }
+}
+set balance_buffers 0
+for {set round 1} {$round <= 5} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set latest [dict create]
+    dict for {key pins} $sinks {
+        set arrivals {}
+        foreach pin $pins {
+            lassign [rise_arrival_clock $pin slow max] clock arrival
+            if {$clock eq "clk"} {
+                lappend arrivals $arrival
+            }
+        }
+        if {[llength $arrivals]} {
+            dict set latest $key [tcl::mathfunc::max {*}$arrivals]
+        }
+    }
+    if {$round == 1} {
+        set target [tcl::mathfunc::max {*}[dict values $latest]]
+    }
+
+    # Share the buffers of branches that hang on one net
+    set counts [dict create]
+    set by_net [dict create]
+    dict for {key arrival} $latest {
+        set count [expr {int(($target - $arrival + 12.0) / 25.0)}]
+        if {$count > 0} {
+            dict set counts $key $count
+            dict lappend by_net [[[lindex [dict get $heads $key] 0] getNet] getName] $key
+        }
+    }
+    set added 0
+    dict for {net_name keys} $by_net {
+        set shared [tcl::mathfunc::min {*}[lmap key $keys {dict get $counts $key}]]
+        set groups [list [list $keys $shared]]
+        foreach key $keys {
+            lappend groups [list [list $key] [expr {[dict get $counts $key] - $shared}]]
+        }
+        foreach group $groups {
+            lassign $group keys count
+            set iterms [concat {*}[lmap key $keys {dict get $heads $key}]]
+            set pins [lmap iterm $iterms {get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"}]
+            set x 0.0
+            set y 0.0
+            foreach iterm $iterms {
+                lassign [[$iterm getInst] getLocation] inst_x inst_y
+                set x [expr {$x + double($inst_x) / $dbu / [llength $iterms]}]
+                set y [expr {$y + double($inst_y) / $dbu / [llength $iterms]}]
+            }
+            set cell [expr {[llength $iterms] > 1 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+            for {set buffer 0} {$buffer < $count} {incr buffer} {
+                insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] \
+                    -load_pins $pins -location [list $x $y] -buffer_name clkbuf_balance
+                incr added
+            }
+        }
+    }
+    puts [format "Clock balance round %d: flops at %.1f to %.1f ps, %d delay buffers added" \
+        $round [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $added]
+    incr balance_buffers $added
+    if {!$added} {
+        break
+    }
+}
+puts "Clock balance buffers: $balance_buffers"
+
 # Delay the port registers that the tree clocks early
 # Sign-off holds every register on a core port path to the mean clock
 # arrival, within 5% of the period. Those more than 25 ps early at the slow
@@ -293,6 +396,192 @@ dict for {net names} $early {
     incr delayed [dict size $names]
 }
 puts [format "Port registers delayed: %d on %d leaf nets, mean arrival %.1f ps" $delayed [dict size $early] $mean]
+
+# Order each scan chain along the clock tree
+# Chains were stitched by location before the tree existed, so neighbours
+# often hang on different clock gates. The 5% derate on the unshared part
+# of their clock paths, about 20 ps at the fast corner, then takes their
+# shift path under the hold margin. Each chain keeps its flops and ports,
+# but takes them in a walk of the tree that visits the branches in the
+# order of their place in the old chain, so that neighbours share the
+# deepest branch they can.
+source scripts/util_scan.tcl
+
+# Return the clock nets from the root down to a flop's clock pin
+proc clock_path {inst} {
+    set path {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set path [linsert $path 0 [$net getName]]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $path
+}
+
+# Compare two flops by the place of each branch on their clock paths
+proc compare_branches {first second} {
+    foreach a [lindex $first 0] b [lindex $second 0] {
+        if {$a eq "" || $b eq ""} {
+            break
+        }
+        lassign $a a_place a_name
+        lassign $b b_place b_name
+        if {$a_name ne $b_name} {
+            return [expr {$a_place < $b_place ? -1 : ($a_place > $b_place ? 1 : [string compare $a_name $b_name])}]
+        }
+    }
+    return [expr {[lindex $first 1] - [lindex $second 1]}]
+}
+
+# Trace the chains from their scan inputs
+set scan_buffers [dict create]
+set chains {}
+for {set index 0} {$index < 16} {incr index} {
+    set chain {}
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    while {1} {
+        set next {}
+        foreach load [scan_loads $net] {
+            if {[lindex $load 0] eq "flop"} {
+                lappend next [lindex $load 1]
+            }
+        }
+        if {[llength $next] != 1} {
+            break
+        }
+        set flop [lindex $next 0]
+        lappend chain $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {[llength $chain] < 2} {
+        utl::error FLW 943 "Scan chain $index traces to [llength $chain] flops."
+    }
+    lappend chains $chain
+}
+
+# Mark synchronizer first stages, which may not end a chain
+set first_stages [dict create]
+foreach chain $chains {
+    foreach inst $chain {
+        if {[scan_is_first_stage $inst [scan_clock_of $inst]]} {
+            dict set first_stages $inst 1
+        }
+    }
+}
+
+# Sort each chain by its walk of the tree
+set ordered {}
+set shared_before 0
+set shared_after 0
+foreach chain $chains {
+    set places [dict create]
+    set paths [dict create]
+    set position 0
+    foreach inst $chain {
+        set path [clock_path $inst]
+        dict set paths $inst $path
+        for {set depth 1} {$depth <= [llength $path]} {incr depth} {
+            set key [lrange $path 0 [expr {$depth - 1}]]
+            dict lappend places $key $position
+        }
+        incr position
+    }
+    set keys {}
+    set position 0
+    foreach inst $chain {
+        set path [dict get $paths $inst]
+        set branches {}
+        for {set depth 1} {$depth <= [llength $path]} {incr depth} {
+            set key [lrange $path 0 [expr {$depth - 1}]]
+            set indices [dict get $places $key]
+            lappend branches [list [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}] \
+                [lindex $path [expr {$depth - 1}]]]
+        }
+        lappend keys [list $branches $position $inst]
+        incr position
+    }
+    set order [lmap entry [lsort -command compare_branches $keys] {lindex $entry 2}]
+    set order [scan_clear_chain_end $order $first_stages]
+    foreach {list counter} [list $chain shared_before $order shared_after] {
+        for {set position 1} {$position < [llength $list]} {incr position} {
+            if {[[[lindex $list $position] findITerm CLK] getNet] eq [[[lindex $list [expr {$position - 1}]] findITerm CLK] getNet]} {
+                incr $counter
+            }
+        }
+    }
+    lappend ordered $order
+}
+puts "Scan neighbours on one leaf net: $shared_before before, $shared_after after ordering"
+
+# Connect the chains again through their port buffers, and remove the scan
+# nets and buffers left unloaded
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    set order [lindex $ordered $index]
+    set head [[[lindex $chain 0] findITerm SI] getNet]
+    set tail [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set port_buffer [net_driver $tail]
+    for {set position 1} {$position < [llength $order]} {incr position} {
+        [[lindex $order $position] findITerm SI] connect [scan_output_net $block [lindex $order [expr {$position - 1}]]]
+    }
+    [[lindex $order 0] findITerm SI] connect $head
+    if {$port_buffer ne "NULL" && [string match BUF* [[$port_buffer getMaster] getName]]} {
+        [$port_buffer findITerm A] connect [scan_output_net $block [lindex $order end]]
+    } else {
+        set bterm [$block findBTerm "scan_out\[$index\]"]
+        $bterm disconnect
+        $bterm connect [scan_output_net $block [lindex $order end]]
+    }
+}
+set removed 1
+set removed_buffers 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master] && ![string match SDFH* $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1 || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            odb::dbNet_destroy $net
+            if {![string match SDFH* $master]} {
+                odb::dbInst_destroy $inst
+                incr removed_buffers
+                set removed 1
+            }
+            break
+        }
+    }
+}
+puts "Scan buffers removed: $removed_buffers"
+
+# Write the chain report again
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report [format "%-6s %-9s %7s  %s" chain clock length "first flop / last flop"]
+set index 0
+foreach chain $ordered {
+    puts $report [format "%-6d %-9s %7d  %s / %s" $index [scan_clock_of [lindex $chain 0]] [llength $chain] \
+        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
+}
+close $report
 
 # Free the SLVT cells for timing repair, keeping the flow's list
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -51,17 +51,6 @@ proc order_down_and_up {insts} {
     return $order
 }
 
-# Move a first stage away from the chain's end
-proc clear_chain_end {chain first_stages} {
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        if {![dict exists $first_stages [lindex $chain $index]]} {
-            set inst [lindex $chain $index]
-            return [concat [lreplace $chain $index $index] [list $inst]]
-        }
-    }
-    utl::error FLW 921 "Every flop of a chain is a synchronizer first stage."
-}
-
 # Split the core clock's flops into 15 strips by x, and give the ring clock
 # its own chain 15
 if {[lsort [dict keys $domains]] ne {clk ring_clk}} {
@@ -82,9 +71,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     foreach entry [lrange $core_flops $from $to] {
         lappend strip [lindex $entry 0]
     }
-    lappend chains [list clk [clear_chain_end [order_down_and_up $strip] $first_stages]]
+    lappend chains [list clk [scan_clear_chain_end [order_down_and_up $strip] $first_stages]]
 }
-lappend chains [list ring_clk [clear_chain_end [order_down_and_up [dict get $domains ring_clk]] $first_stages]]
+lappend chains [list ring_clk [scan_clear_chain_end [order_down_and_up [dict get $domains ring_clk]] $first_stages]]
 
 # Connect a port's net, creating it if the port has none
 proc port_net {block name} {
@@ -100,17 +89,6 @@ proc port_net {block name} {
     return $net
 }
 
-# Return a flop's QN net, creating it if QN is open
-proc output_net {block inst} {
-    set qn [$inst findITerm QN]
-    set net [$qn getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-        $qn connect $net
-    }
-    return $net
-}
-
 # Stitch each chain: scan_in, SI through QN, scan_out
 # scan_out comes tied low from synthesis. Its tie cell is removed, and the
 # port moves onto the last flop's QN net.
@@ -122,7 +100,7 @@ foreach entry $chains {
     [[lindex $chain 0] findITerm SI] connect [port_net $block "scan_in\[$index\]"]
     for {set position 1} {$position < [llength $chain]} {incr position} {
         set previous [lindex $chain [expr {$position - 1}]]
-        [[lindex $chain $position] findITerm SI] connect [output_net $block $previous]
+        [[lindex $chain $position] findITerm SI] connect [scan_output_net $block $previous]
     }
     set bterm [$block findBTerm "scan_out\[$index\]"]
     set old [$bterm getNet]
@@ -144,7 +122,7 @@ foreach entry $chains {
             odb::dbNet_destroy $old
         }
     }
-    $bterm connect [output_net $block [lindex $chain end]]
+    $bterm connect [scan_output_net $block [lindex $chain end]]
     set line [format "%-6d %-9s %7d  %s / %s" $index $clock [llength $chain] \
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     puts $report $line
