@@ -288,31 +288,117 @@ if {$tree == 0} {
 }
 puts "clock_report: $tree clock tree buffers and loads, $hold hold buffers"
 
-# Count the hold buffers in chains that end on an SRAM input
-set sram_hold [dict create]
+# Classify the hold buffers by the endpoint of their chain
+# A scan path counts by where its two flops' clock paths part: on one leaf
+# net, below one clock gate, or higher up the tree.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        } elseif {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+set classes [dict create]
+foreach class {"SRAM input" "output port" "flop data" "scan, same leaf" "scan, same gate" \
+        "scan, apart" "scan, other source" "logic"} {
+    dict set classes $class 0
+}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![regexp {^hold\d+$} [$inst getName]]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
+    set source [net_driver [[$inst findITerm A] getNet]]
+    if {$source ne "NULL" && [regexp {^hold\d+$} [$source getName]]} {
+        continue
+    }
+
+    # Walk the chain of hold buffers to its loads
+    set count 0
+    set pending [list $inst]
+    set loads {}
+    while {[llength $pending]} {
+        set pending [lassign $pending buffer]
+        incr count
+        set net [[$buffer findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^hold\d+$} [[$iterm getInst] getName]]} {
+                lappend pending [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
         }
-        set net [$iterm getNet]
-        while {1} {
-            set driver NULL
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver [$other getInst]
-                }
-            }
-            if {$driver eq "NULL" || ![regexp {^hold\d+$} [$driver getName]]} {
-                break
-            }
-            dict set sram_hold [$driver getName] 1
-            set net [[$driver findITerm A] getNet]
+        if {[llength [$net getBTerms]]} {
+            lappend loads port
         }
     }
+
+    # Take the class of the load that ranks first
+    set found {}
+    foreach load $loads {
+        if {$load eq "port"} {
+            lappend found "output port"
+            continue
+        }
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        set pin [[$load getMTerm] getName]
+        if {[$master isBlock]} {
+            lappend found "SRAM input"
+        } elseif {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+            if {$source eq "NULL" || ![string match SDFH* [[$source getMaster] getName]]} {
+                lappend found "scan, other source"
+            } elseif {[[$source findITerm CLK] getNet] eq [[$load_inst findITerm CLK] getNet]} {
+                lappend found "scan, same leaf"
+            } elseif {[gate_of $source] ne "" && [gate_of $source] eq [gate_of $load_inst]} {
+                lappend found "scan, same gate"
+            } else {
+                lappend found "scan, apart"
+            }
+        } elseif {[$master isSequential]} {
+            lappend found "flop data"
+        } else {
+            lappend found "logic"
+        }
+    }
+    set class "none"
+    foreach candidate [dict keys $classes] {
+        if {$candidate in $found} {
+            set class $candidate
+            break
+        }
+    }
+    if {$class eq "none"} {
+        fail "hold buffer [$inst getName] drives no load"
+    }
+    dict incr classes $class $count
 }
-puts "clock_report: [dict size $sram_hold] of the hold buffers drive SRAM inputs"
+puts "clock_report: hold buffers by the endpoint of their chain"
+dict for {class count} $classes {
+    puts [format "  %-20s %5d" $class $count]
+}
+if {[tcl::mathop::+ {*}[dict values $classes]] != $hold} {
+    fail "classified [tcl::mathop::+ {*}[dict values $classes]] of $hold hold buffers"
+}
+puts "clock_report: [dict get $classes {SRAM input}] of the hold buffers drive SRAM inputs"
 puts "clock_report: PASS"
