@@ -1,14 +1,33 @@
-# Gate-level cell models for the own netlist simulations
-# Sourced by scripts/scan_shift.sh and scripts/power_workloads.sh, which
-# define fail. write_cell_models PLATFORM NETLIST BUILD writes BUILD/cells.v
-# from the kit's Liberty at every threshold voltage and BUILD/clock_gates.v,
-# then fails if a cell of the netlist has no model.
+# Shared steps of the gate-level simulations
+# Sourced by scripts/scan_shift.sh and scripts/power_workloads.sh, which set
+# script to their own name first.
 
+# Stop with the script's verdict
+fail() {
+  echo "$script: $*"
+  echo "$script: FAIL"
+  exit 1
+}
+
+# Find the tools and the kit
+find_kit() {
+  local tool
+  for tool in openroad yosys verilator make timeout; do
+    command -v "$tool" >/dev/null || fail "$tool not found"
+  done
+  [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+  platform=$FLOW_HOME/platforms/asap7
+  sram_model=$platform/verilog/fakeram_256x64.v
+}
+
+# Model the cells from Liberty
+# write_cell_models PLATFORM NETLIST BUILD writes BUILD/cells.v from the kit's
+# Liberty at every threshold voltage and BUILD/clock_gates.v, then fails if a
+# cell of the netlist has no model.
 write_cell_models() {
   local platform=$1 netlist=$2 build=$3
   local libs=$platform/lib/NLDM reads="" vt part gate missing
 
-  # Model the cells from Liberty
   for vt in RVT LVT SLVT; do
     for part in AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
         OA_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib SIMPLE_${vt}_TT_nldm_211120.lib.gz; do

@@ -1,6 +1,19 @@
 # Netlist for gate-level simulation
 
-read_db $::env(POWER_DESIGN)
+# Read the design from a database or a netlist
+set platform $::env(FLOW_HOME)/platforms/asap7
+set design $::env(NETLIST_DESIGN)
+if {[string match *.odb $design]} {
+    read_db $design
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+        read_lef $lef
+    }
+    read_lef $platform/lef/fakeram_256x64.lef
+    read_verilog $design
+    link_design majuro_adt
+}
 
 # Leave out cells without signal pins (taps, fill, decaps)
 set physical [dict create]
@@ -18,4 +31,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Left out: [join [dict keys $physical] {, }]"
 
-write_verilog -remove_cells [dict keys $physical] $::env(POWER_NETLIST)
+write_verilog -remove_cells [dict keys $physical] $::env(NETLIST_FILE)

@@ -11,7 +11,7 @@ foreach vt {RVT LVT SLVT} {
         read_liberty $libs/asap7sc7p5t_$part
     }
 }
-read_liberty $libs/fakeram_256x64.lib
+read_liberty $::env(POWER_SRAM_LIBERTY)
 
 read_db $::env(POWER_DESIGN)
 
@@ -44,6 +44,18 @@ foreach inst [get_cells -filter "ref_name =~ TIE*"] {
 foreach {name vcd} $::env(POWER_ACTIVITY) {
     puts "WORKLOAD $name"
     read_vcd -scope $::env(POWER_SCOPE) $vcd
-    report_activity_annotation -report_unannotated
+
+    # Count the sources of the activity that the power figures use
+    set sources [dict create vcd 0 clock 0]
+    foreach pin [get_pins -hierarchical *] {
+        set source [lindex [get_property $pin activity] 2]
+        dict incr sources $source
+        if {$source ni {vcd clock}} {
+            puts "UNDUMPED [get_full_name $pin] $source"
+        }
+    }
+    dict for {source count} $sources {
+        puts "SOURCE $source $count"
+    }
     report_power -digits 6
 }

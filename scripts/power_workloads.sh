@@ -8,25 +8,20 @@ spef=${2:-$(dirname "$database")/6_final.spef}
 build=${POWER_BUILD:-build/power_workloads}
 sdc=flow/constraints/majuro_adt_func.sdc
 bench=tb/majuro_adt_tb.sv
-threads=4
+threads=${POWER_THREADS:-4}
 idle_limit=15
 fill_limit=80
 
-fail() {
-  echo "power_workloads: $*"
-  echo "power_workloads: FAIL"
-  exit 1
-}
+# Load the shared steps
+script=power_workloads
+scripts=$(dirname "${BASH_SOURCE[0]}")
+source "$scripts/cell_models.sh" || { echo "power_workloads: cannot read $scripts/cell_models.sh"; echo "power_workloads: FAIL"; exit 1; }
 
 # Find the tools, the kit and the inputs
-for tool in openroad yosys verilator make timeout; do
-  command -v "$tool" >/dev/null || fail "$tool not found"
-done
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-platform=$FLOW_HOME/platforms/asap7
-sram_model=$platform/verilog/fakeram_256x64.v
+find_kit
+sram_liberty=$platform/lib/NLDM/fakeram_256x64.lib
 [[ $database == *.odb ]] || fail "$database is not a database (.odb)"
-for file in "$database" "$sdc" "$bench" "$sram_model" scripts/power_netlist.tcl scripts/power_report.tcl; do
+for file in "$database" "$sdc" "$bench" "$sram_model" "$sram_liberty" "$scripts/power_netlist.tcl" "$scripts/power_report.tcl"; do
   [ -f "$file" ] || fail "missing $file"
 done
 if [ "$spef" = placement ]; then
@@ -51,13 +46,12 @@ if [ -z "$activity" ]; then
   database=$build/majuro_adt.odb
   netlist=$build/majuro_adt.v
   echo "power_workloads: writing the netlist"
-  POWER_DESIGN=$database POWER_NETLIST=$netlist timeout 600 \
-    openroad -no_init -no_splash -threads "$threads" -exit scripts/power_netlist.tcl >"$build/netlist.log" 2>&1 \
+  NETLIST_DESIGN=$database NETLIST_FILE=$netlist timeout 600 \
+    openroad -no_init -no_splash -threads "$threads" -exit "$scripts/power_netlist.tcl" >"$build/netlist.log" 2>&1 \
     || fail "OpenROAD failed, see $build/netlist.log"
   [ -s "$netlist" ] || fail "no netlist written, see $build/netlist.log"
 
   # Model the cells from Liberty
-  source "$(dirname "${BASH_SOURCE[0]}")/cell_models.sh"
   write_cell_models "$platform" "$netlist" "$build"
 
   # Copy the SRAM model with plain writes
@@ -90,7 +84,7 @@ VERILOG
   # Build
   echo "power_workloads: building the simulation"
   timeout 3600 verilator --binary --timing --trace -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-    --top-module power_window --timescale 1ns/1ps -Mdir "$build/obj" \
+    --top-module power_window --timescale 1ns/1ps +incdir+tb -Mdir "$build/obj" \
     "$build/power_window.sv" "$bench" "$netlist" "$build/cells.v" "$build/clock_gates.v" \
     "$build/fakeram_256x64.v" >"$build/build.log" 2>&1 \
     || { tail -20 "$build/build.log"; fail "the simulation did not build, see $build/build.log"; }
@@ -147,12 +141,25 @@ for ((index = 0; index < ${#workloads[@]}; index += 2)); do
 done
 [ -z "$failed" ] && echo "power_workloads: every run passes on the netlist"
 
-# Analyse power
+# Copy the SRAM view with a combinational read arc
+# The timer passes activity on only through combinational arcs and register
+# models, and a pin that it does not reach loses the activity read from the
+# dump. The kit's view has a clock-to-output arc on rd_out and no register
+# model, so the read data and every pin fed only from it would count as
+# still. The arc starts at ce_in, because an arc from clk would put the read
+# data into the clock network.
 mkdir -p "$build"
+sed '/bus(rd_out)/,/pin(we_in)/{s/related_pin : "clk" ;/related_pin : "ce_in" ;/;s/timing_type : rising_edge;/timing_type : combinational;/}' \
+  "$sram_liberty" >"$build/fakeram_256x64.lib"
+grep -q 'related_pin : "ce_in" ;' "$build/fakeram_256x64.lib" && ! grep -q rising_edge "$build/fakeram_256x64.lib" \
+  || fail "cannot give rd_out a combinational arc in $sram_liberty"
+
+# Analyse power
 report=$build/power.log
 echo "power_workloads: analysing power at the typical corner (TT Liberty) with $spef"
-POWER_DESIGN=$database POWER_SDC=$sdc POWER_SPEF=$spef POWER_ACTIVITY=$list POWER_SCOPE=power_window/bench/dut \
-  timeout 3600 openroad -no_init -no_splash -threads "$threads" -exit scripts/power_report.tcl >"$report" 2>&1 \
+POWER_DESIGN=$database POWER_SDC=$sdc POWER_SPEF=$spef POWER_SRAM_LIBERTY=$build/fakeram_256x64.lib \
+  POWER_ACTIVITY=$list POWER_SCOPE=power_window/bench/dut \
+  timeout 3600 openroad -no_init -no_splash -threads "$threads" -exit "$scripts/power_report.tcl" >"$report" 2>&1 \
   || fail "OpenROAD failed, see $report"
 grep -q '\.spef line [0-9]*, .* not found' "$report" && fail "the parasitics do not fit the database, see $report"
 unannotated=$(awk '$1 == "Found" && $3 == "unannotated" { print $2 }' "$report")
@@ -163,22 +170,25 @@ awk -v u="$unannotated" -v p="$pins" 'BEGIN { exit !(u <= 0.005 * p) }' \
 echo "power_workloads: $unannotated of $pins pins drive nets without parasitics (open outputs, ties, unused inputs)"
 
 # Check the activity of each workload
-# The timer replaces a clock that stands still in the dump by its SDC rate,
-# so the clock ports' edges are counted in the dump itself.
+# The timer gives the ungated clock tree its SDC rate, whatever the dump says,
+# so the clock ports' edges are counted in the dump itself. The activity
+# sources are those that the power figures use, which can differ from what
+# read_vcd reports as annotated.
 clocks=$(grep '^CLOCK ' "$report")
 [ "$(wc -l <<<"$clocks")" -eq 2 ] || fail "expected clk and ring_clk in $report"
 for ((index = 0; index < ${#workloads[@]}; index += 2)); do
   name=${workloads[index]}
   section=$(awk -v name="$name" '$1 == "WORKLOAD" { on = $2 == name } on' "$report")
   [ -n "$section" ] || fail "no section for $name in $report"
-  annotated=$(awk '$1 == "vcd" { print $2 }' <<<"$section")
+  annotated=$(awk '$1 == "SOURCE" && $2 == "vcd" { print $3 }' <<<"$section")
+  clocked=$(awk '$1 == "SOURCE" && $2 == "clock" { print $3 }' <<<"$section")
   [[ $annotated =~ ^[0-9]+$ ]] && [ "$annotated" -gt 0 ] || fail "$name: no pin took activity from the dump"
+  [[ $clocked =~ ^[0-9]+$ ]] || fail "$name: no count of the pins clocked from the SDC in $report"
   without=$(awk '
     FNR == NR { if ($1 == "TIE") tie[$2] = 1; next }
-    /^Unannotated pins:/ { list = 1; next }
-    list && /^ / { pin = $1; gsub(/\\/, "", pin); sub(/\/[^\/]*$/, "", pin); if (!(pin in tie)) print $1; next }
-    { list = 0 }' <(sed 's/\\//g' "$report") - <<<"$section")
-  [ -z "$without" ] || fail "$name: $(wc -l <<<"$without") pins have no activity, first $(head -1 <<<"$without")"
+    $1 == "UNDUMPED" { cell = $2; sub(/\/[^\/]*$/, "", cell); if (!(cell in tie)) print $2 " (" $3 ")" }' \
+    <(sed 's/\\//g' "$report") <(sed 's/\\//g' <<<"$section"))
+  [ -z "$without" ] || fail "$name: $(wc -l <<<"$without") pins have no activity from the dump, first $(head -1 <<<"$without")"
   while read -r _ port expected; do
     rate=$(awk -v port="$port" '
       $1 == "$timescale" { unit = $2 }
@@ -192,24 +202,29 @@ for ((index = 0; index < ${#workloads[@]}; index += 2)); do
     awk -v rate="$rate" -v expected="$expected" 'BEGIN { exit !(rate >= 0.99 * expected && rate <= 1.01 * expected) }' \
       || fail "$name: $port has $rate edges a second in the dump, its SDC period needs $expected"
   done <<<"$clocks"
-  echo "power_workloads: $name activity on $annotated pins, all but the tie cells, both clocks at their periods"
+  echo "power_workloads: $name activity from the dump on $annotated pins and from the SDC on $clocked clock tree pins, all but the tie cells, both clocks at their periods"
 done
 
-# Standard-cell power: everything but the SRAMs
+# Standard-cell power: every group but the SRAMs
+# The groups are added up, because the Total row of report_power comes out
+# about 1 uW below the sum of its own groups.
 printf 'power_workloads: %-5s %9s %10s %9s %8s %6s\n' workload "cells mW" switching internal leakage clock
 results=""
 for ((index = 0; index < ${#workloads[@]}; index += 2)); do
   name=${workloads[index]}
   line=$(awk -v name="$name" '
     $1 == "WORKLOAD" { on = $2 == name }
-    on && $1 ~ /^(Sequential|Combinational|Clock|Macro|Total)$/ && NF == 6 { row[$1] = $2 " " $3 " " $4 " " $5 }
+    on && $1 ~ /^(Sequential|Combinational|Clock|Pad)$/ && NF == 6 {
+      seen[$1] = 1
+      for (column = 1; column <= 4; column++) sum[column] += $(column + 1)
+      if ($1 == "Clock") clock = $5
+    }
     END {
-      if (!("Total" in row) || !("Macro" in row) || !("Clock" in row)) exit 1
-      split(row["Total"], total); split(row["Macro"], macro); split(row["Clock"], clock)
-      cells = total[4] - macro[4]
+      if (length(seen) != 4) exit 1
+      cells = sum[4]
       if (cells <= 0) exit 1
-      printf "%.6g %.1f %.1f %.1f %.1f", cells * 1e3, 100 * (total[2] - macro[2]) / cells,
-        100 * (total[1] - macro[1]) / cells, 100 * (total[3] - macro[3]) / cells, 100 * clock[4] / cells
+      printf "%.6g %.1f %.1f %.1f %.1f", cells * 1e3, 100 * sum[2] / cells, 100 * sum[1] / cells,
+        100 * sum[3] / cells, 100 * clock / cells
     }' "$report") || fail "cannot read the power table of $name in $report"
   read -r milliwatts switching internal leakage clock <<<"$line"
   printf 'power_workloads: %-5s %9.3f %9s%% %8s%% %7s%% %5s%%\n' "$name" "$milliwatts" "$switching" "$internal" "$leakage" "$clock"

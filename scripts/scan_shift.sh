@@ -8,20 +8,14 @@ build=${SCAN_SHIFT_BUILD:-build/scan_shift}
 bench=tests/scan_shift_tb.sv
 threads=4
 
-fail() {
-  echo "scan_shift: $*"
-  echo "scan_shift: FAIL"
-  exit 1
-}
+# Load the shared steps
+script=scan_shift
+scripts=$(dirname "${BASH_SOURCE[0]}")
+source "$scripts/cell_models.sh" || { echo "scan_shift: cannot read $scripts/cell_models.sh"; echo "scan_shift: FAIL"; exit 1; }
 
 # Find the tools, the kit and the design
-for tool in openroad yosys verilator make timeout; do
-  command -v "$tool" >/dev/null || fail "$tool not found"
-done
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-platform=$FLOW_HOME/platforms/asap7
-sram_model=$platform/verilog/fakeram_256x64.v
-for file in "$design" "$bench" "$sram_model" "$platform/lef/fakeram_256x64.lef"; do
+find_kit
+for file in "$design" "$bench" "$sram_model" "$platform/lef/fakeram_256x64.lef" "$scripts/power_netlist.tcl"; do
   [ -f "$file" ] || fail "missing $file"
 done
 case $design in
@@ -36,36 +30,8 @@ start=$SECONDS
 # Each chain is followed from scan_in through buffers and inverters to an SI
 # pin, then from that flop's QN on, until it reaches a scan_out port.
 cat >"$build/trace.tcl" <<'TCL'
-set platform $::env(FLOW_HOME)/platforms/asap7
-set design $::env(SCAN_DESIGN)
-if {[string match *.odb $design]} {
-    read_db $design
-} else {
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
-        read_lef $lef
-    }
-    read_lef $platform/lef/fakeram_256x64.lef
-    read_verilog $design
-    link_design majuro_adt
-}
+source $::env(NETLIST_SCRIPT)
 set block [ord::get_db_block]
-
-# Leave out cells without signal pins (taps, fill)
-set physical {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set signals 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {SIGNAL CLOCK}} {
-            incr signals
-        }
-    }
-    if {$signals == 0} {
-        dict set physical [$master getName] 1
-    }
-}
-write_verilog -remove_cells [dict keys $physical] $::env(SCAN_NETLIST)
 
 proc scan_ends {net inverted} {
     set ends {}
@@ -148,7 +114,7 @@ foreach inst [$block getInsts] {
 TCL
 echo "scan_shift: writing the netlist of $design and tracing its chains"
 netlist=$build/majuro_adt.v
-SCAN_DESIGN=$design SCAN_NETLIST=$netlist timeout 600 \
+NETLIST_SCRIPT=$scripts/power_netlist.tcl NETLIST_DESIGN=$design NETLIST_FILE=$netlist timeout 600 \
   openroad -no_init -no_splash -threads "$threads" -exit "$build/trace.tcl" >"$build/trace.log" 2>&1 \
   || fail "OpenROAD failed, see $build/trace.log"
 [ -s "$netlist" ] || fail "no netlist written, see $build/trace.log"
@@ -192,13 +158,12 @@ fi
 printf '%s\n' "${chains[@]}" | awk '{ print "scan_shift: chain " $2 ", " $3 " flops, " ($4 ? "inverting" : "not inverting") }'
 
 # Model the cells from Liberty
-source "$(dirname "${BASH_SOURCE[0]}")/cell_models.sh"
 write_cell_models "$platform" "$netlist" "$build"
 
 # Build with the kit's SRAM model in place
 echo "scan_shift: building the simulation"
 timeout 3600 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  --top-module scan_shift_tb --timescale 1ns/1ps +incdir+"$build" -Mdir "$build/obj" \
+  --top-module scan_shift_tb --timescale 1ns/1ps +incdir+"$build" +incdir+tb -Mdir "$build/obj" \
   "$bench" "$netlist" "$build/cells.v" "$build/clock_gates.v" "$sram_model" >"$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; fail "the simulation did not build, see $build/build.log"; }
 echo "scan_shift: built in $((SECONDS - start)) s"
