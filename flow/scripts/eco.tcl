@@ -169,8 +169,8 @@ proc hold_vt_swap {margin setup_guard} {
 
 # Repair, unless nothing fails
 # ECO_HOLD_MARGIN is the hold slack that the ECO aims for (ps). Slack under
-# it is raised first by threshold-voltage swaps, which leave the wiring as
-# it is, and what stays under it gets hold buffers and a new route.
+# it but not negative is raised by threshold-voltage swaps only, which leave
+# the wiring as it is; negative slack gets hold buffers and a new route.
 # A swap keeps ECO_SETUP_GUARD of setup slack on the cell's paths (ps).
 set hold_margin 0
 if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
@@ -196,7 +196,7 @@ if {!$setup_failing && !$design_failing && [worst_slack -min] < $hold_margin} {
         utl::error FLW 951 "The threshold-voltage swaps took setup slack under the guard."
     }
 }
-set hold_failing [expr {[worst_slack -min] < $hold_margin}]
+set hold_failing [expr {[worst_slack -min] < 0}]
 if {!$setup_failing && !$hold_failing && !$design_failing} {
     if {$swapped == 0} {
         puts "ECO: nothing to repair, the database is written unchanged"
@@ -228,9 +228,9 @@ if {$design_failing} {
     repair_design_helper
 }
 
-# Repair hold to the ECO's margin, under the flow's 10 ps, because every
-# buffer here is routed again and the extracted parasitics no longer carry
-# the estimate's error
+# Repair hold to a small margin only, because every buffer here is routed
+# again. The flow's margin of 10 ps stands for the estimate's error, which
+# the extracted parasitics no longer carry.
 if {$setup_failing} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
