@@ -46,6 +46,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 400 [get_ports west_*]
 set_input_delay {*}$core -min 0 [get_ports west_*]
+# Ask the flow for 10 ps more hold on the west inputs. Repaired to the
+# flow's 10 ps margin after the tree, these paths came out at 3.5 to 7.4 ps
+# once routed and extracted (rebuild-1), because the budget follows the mean
+# clock arrival and the input wires, which both move in routing.
+if {$flow_view} {
+    set_input_delay {*}$core -min -10 [get_ports west_*]
+}
 
 # clk: east port
 set_output_delay {*}$core -max 445 [get_ports east_*]
