@@ -82,16 +82,44 @@ power-workloads:
 	scripts/power_workloads.sh $(FINAL)
 
 # Hand-off views, one corner per session
-ORFS_PRINT = $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
-SRAM_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+# Each corner is a triple of name, ORFS library list and the clock-to-output
+# edge its model carries: the fast view serves hold at the top.
+ORFS_PRINT    = $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
+SRAM_LIB      = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+HANDOFF_DIR  ?= build/handoff
+VIEW_CORNERS  = slow:WC:late typical:TC:late fast:BC:early
+VIEW_LIBS     = $$($(ORFS_PRINT) print-$${view\#*:}_NLDM_LIB_FILES | sed 's/^[^:]*: //') $(SRAM_LIB)
+HANDOFF_RUN   = FINAL_ODB=$(FINAL) HANDOFF_DIR=$(HANDOFF_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+                openroad -no_init -threads 4 -exit scripts/handoff.tcl
 
-handoff:
-	mkdir -p build/handoff
-	cp $(FINAL:.odb=.gds) build/handoff/majuro_adt.gds
-	set -e; shared=1; for pair in slow:WC typical:TC fast:BC; do \
-	    libs="$$($(ORFS_PRINT) print-$${pair#*:}_NLDM_LIB_FILES | sed 's/^[^:]*: //') $(SRAM_LIB)"; \
-	    FINAL_ODB=$(FINAL) HANDOFF_DIR=build/handoff VIEW_CORNER=$${pair%%:*} LIB_FILES="$$libs" \
-	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SDC_FILE=flow/constraints/majuro_adt_func.sdc \
-	    WRITE_SHARED=$$shared openroad -no_init -threads 4 -exit scripts/handoff.tcl; shared=0; \
+.PHONY: handoff-views check-views check-views-spoiled
+
+handoff: handoff-views
+	$(MAKE) --no-print-directory check-views
+
+handoff-views:
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL:.odb=.gds) $(HANDOFF_DIR)/majuro_adt.gds
+	set -e; shared=1; for triple in $(VIEW_CORNERS); do \
+	    corner=$${triple%%:*}; view=$${triple%:*}; edge=$${triple##*:}; libs="$(VIEW_LIBS)"; \
+	    VIEW_CORNER=$$corner VIEW_STEP=timing OUTPUT_EDGE=$$edge LIB_FILES="$$libs" WRITE_SHARED=$$shared \
+	        SDC_FILE=flow/constraints/majuro_adt_func.sdc $(HANDOFF_RUN); \
+	    for mode in func shift; do \
+	        VIEW_CORNER=$$corner VIEW_STEP=$$mode LIB_FILES="$$libs" \
+	            SDC_FILE=flow/constraints/majuro_adt_$$mode.sdc $(HANDOFF_RUN); \
+	    done; \
+	    shared=0; \
 	done
-	ls -l build/handoff
+	ls -l $(HANDOFF_DIR)
+
+# Check the views as an integrator reads them
+CHECK_VIEWS = set -e; for triple in $(VIEW_CORNERS); do \
+	    view=$${triple%:*}; export LIBS_$${triple%%:*}="$(VIEW_LIBS)"; \
+	done; FINAL_ODB=$(FINAL) VIEW_CORNERS="$(VIEW_CORNERS)" scripts/check_views.sh
+
+check-views:
+	$(CHECK_VIEWS) $(HANDOFF_DIR)
+
+# Spoil a copy of the views and see the check fail on each spoiled item
+check-views-spoiled:
+	$(CHECK_VIEWS) --spoil $(HANDOFF_DIR)
