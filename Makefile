@@ -66,8 +66,9 @@ signoff:
 	$(MAKE) flow-all
 	$(MAKE) signoff-run measure
 
+# A release passes SIGNOFF_FLAGS=--release
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/majuro_adt
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/majuro_adt
 
 measure: reset-x shares-synth shares-final scan-shift power-workloads clock-report
 	DESIGN_FILE=$(FINAL) MAX_UTILIZATION=0.75 openroad -no_init -threads 1 -exit scripts/utilization.tcl
