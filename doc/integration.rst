@@ -51,7 +51,9 @@ with the sign-off derates (5% on cells and nets, 10% on the SRAM) and without
 clock uncertainty. The SDC's input drivers are left out, so that your own
 drivers are not counted twice. Liberty holds one delay per arc, so the fast
 view carries the early clock-to-output delay, for hold, and the slow and
-typical views the late one. ASAP7 has one set of extraction rules, so the
+typical views the late one. Check setup with the slow view and hold with the
+fast view, because output hold read from the slow or typical view is not
+valid. ASAP7 has one set of extraction rules, so the
 three SPEF files carry the same parasitics.
 
 The SDC files are the macro's own constraints. Use them to time the netlist
