@@ -1,9 +1,9 @@
-cts-3: a balanced clock tree and scan chains that follow it
+cts-4: a balanced clock tree and scan chains that follow it
 ===========================================================
 
-The ``clk`` tree of cts-2 spread its flops over 96.3 ps at the slow corner
-(placement parasitics), 98.0 ps once extracted (rebuild-1), and the worst
-setup path of cts-2 lost 86 ps to skew. Reading the tree at the end of the
+The ``clk`` tree of cts-3, which rebuild-1 repeated, spread its flops over
+96.3 ps at the slow corner (placement parasitics), 98.0 ps once extracted,
+and the worst setup path of cts-2 lost 86 ps to skew. Reading the tree at the end of the
 clock tree stage showed where the spread comes from. Every one of the 347
 clock gates is a sink of the tree builder's upper tree, and each gate then
 drives its own branch of two buffer levels. With insertion delay on, the
@@ -82,9 +82,9 @@ arrival at the ``clk`` flops at the slow corner.
    :header-rows: 1
 
    * - Figure
-     - cts-2 (rebuild-1)
+     - cts-3 (rebuild-1)
      - c: no insertion delay
-     - cts-3
+     - cts-4
    * - ``clk`` flops, slow (ps)
      - 354.8 to 451.1
      - 296.2 to 422.2
