@@ -34,6 +34,21 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
+# Proofs for the mutants that no bench run catches; each control is a
+# mutation that is not equivalent, and its proof must fail
+PROOFS = column_select column_tree_valid bias_clock core_schedule
+
+.PHONY: proofs proof-controls
+
+proofs: $(PROOFS:%=proof-%) proof-controls
+
+proof-%:
+	tests/formal/prove.sh $*
+
+proof-controls:
+	tests/formal/prove.sh column_select tests/cases/column_select_requant.patch --expect-fail
+	tests/formal/prove.sh core_schedule tests/cases/core_schedule_empty.patch --expect-fail
+
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 

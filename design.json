@@ -25,7 +25,7 @@
   "bench": {
     "top": "majuro_adt_tb",
     "files": ["tb/majuro_adt_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -60,7 +60,7 @@ grep -q 'module fakeram_256x64' "$sram_view" || fail "no fakeram_256x64 module i
 # Compile with the kit's clock gate models read in place
 echo "reset_x: compiling with $(basename "$sram_model") and $(basename "$cell_models")"
 # shellcheck disable=SC2086
-iverilog -g2012 -s reset_x_tb -o "$build/reset_x.vvp" \
+iverilog -g2012 -s reset_x_tb -o "$build/reset_x.vvp" -I tb \
   "$bench" $sources "$sram_view" -l "$cell_models" \
   >"$build/compile.log" 2>&1
 status=$?

@@ -79,52 +79,10 @@ module majuro_adt_tb;
     bit           window_done;
   } event_t;
 
-  // Ports
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         ring_clk = 1'b0;
-  logic         ring_rst_n = 1'b0;
-  logic         west_strobe = 1'b0;
-  logic         west_filled = 1'b0;
-  logic         west_orbit = 1'b0;
-  logic         west_valid = 1'b0;
-  logic [127:0] west_data = '0;
-  logic         east_valid;
-  logic [7:0]   east_algo;
-  logic [17:0]  east_score;
-  logic [11:0]  east_crossing;
-  logic         ring_in = 1'b0;
-  logic         ring_shift = 1'b0;
-  logic         ring_update = 1'b0;
-  logic         ring_out;
-  logic         scan_en = 1'b0;
-  logic         scan_mode = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
-
-  majuro_adt dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_rst_n),
-    .west_strobe   (west_strobe),
-    .west_filled   (west_filled),
-    .west_orbit    (west_orbit),
-    .west_valid    (west_valid),
-    .west_data     (west_data),
-    .east_valid    (east_valid),
-    .east_algo     (east_algo),
-    .east_score    (east_score),
-    .east_crossing (east_crossing),
-    .ring_in       (ring_in),
-    .ring_shift    (ring_shift),
-    .ring_update   (ring_update),
-    .ring_out      (ring_out),
-    .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  // Ports, with both resets low and test mode off at time 0
+  localparam logic RESETS_AT_START = 1'b0;
+  localparam logic SCAN_AT_START = 1'b0;
+  `include "majuro_adt_ports.svh"
 
   // Run selection
   string       test_name = "workload";
@@ -514,7 +472,7 @@ module majuro_adt_tb;
   // ---------------------------------------------------------------------------
   // Scoreboard: frame, crossing, capture and output rules at the ports
 
-  bit          core_sync [4] = '{0, 0, 0, 0};
+  bit [3:0]    core_sync = '0;
   bit          judge_east = 1'b0;
   bit          started;
   int          frame_cycle;
@@ -714,17 +672,8 @@ module majuro_adt_tb;
     event_t item;
 
     // Reset synchronizer: asynchronous clear, two more flops, bypassed in test mode
-    if (!rst_n) begin
-      core_sync[0] = 1'b0;
-      core_sync[1] = 1'b0;
-    end
     in_reset = scan_mode ? !rst_n : !core_sync[3];
-    core_sync[3] = core_sync[2];
-    core_sync[2] = core_sync[1];
-    if (rst_n) begin
-      core_sync[1] = core_sync[0];
-      core_sync[0] = 1'b1;
-    end
+    core_sync = rst_n ? {core_sync[2:0], 1'b1} : {core_sync[2], 3'b000};
 
     // Judge the east port only from the fifth edge of the run: a netlist starts from
     // random flops, and with rst_n low from time 0 the synchronizer's clear acts at
@@ -1048,7 +997,7 @@ module majuro_adt_tb;
     ring_rise_time = $realtime;
   end
 
-  bit ring_sync [4] = '{0, 0, 0, 0};
+  bit [3:0] ring_sync = '0;
   bit ring_in_reset = 1'b1;
   bit ring_zero_expected = 1'b0;
   bit judge_ring = 1'b0;
@@ -1056,17 +1005,8 @@ module majuro_adt_tb;
 
   always @(posedge ring_clk) begin
     ring_edges++;
-    if (!ring_rst_n) begin
-      ring_sync[0] = 1'b0;
-      ring_sync[1] = 1'b0;
-    end
     ring_in_reset = scan_mode ? !ring_rst_n : !ring_sync[3];
-    ring_sync[3] = ring_sync[2];
-    ring_sync[2] = ring_sync[1];
-    if (ring_rst_n) begin
-      ring_sync[1] = ring_sync[0];
-      ring_sync[0] = 1'b1;
-    end
+    ring_sync = ring_rst_n ? {ring_sync[2:0], 1'b1} : {ring_sync[2], 3'b000};
 
     if (judge_ring && ring_zero_expected && ring_out !== 1'b0)
       fail("ring_out is not 0 after a ring reset");
@@ -1143,26 +1083,27 @@ module majuro_adt_tb;
       model_run_change(frame[0], update_cycle);
   endfunction
 
-  // Shift a command in, apply it and poll for its result while shifting the next frame in
+  // Poll for the result of a command while shifting the next frame in
+  task automatic ring_poll(input logic [95:0] frame, input logic [95:0] next, output logic [95:0] result);
+    for (int tries = 0; tries <= POLL_LIMIT; tries++) begin
+      ring_idle(RESULT_WAIT);
+      ring_shift_frame(next, result);
+      if (result[82]) break;
+    end
+    window_open = 1'b0;
+    staged = next;
+    staged_valid = 1'b1;
+    if (!result[82]) fail($sformatf("no result for %s", frame_text(frame)));
+  endtask
+
+  // Shift a command in, apply it and poll for its result
   task automatic ring_do(input logic [95:0] frame, input logic [95:0] next, output logic [95:0] result);
     logic [95:0] unused;
     longint update_cycle;
     if (!(staged_valid && staged == frame)) ring_shift_frame(frame, unused);
     ring_update_pulse(update_cycle);
     command_started(frame, update_cycle);
-    ring_idle(RESULT_WAIT);
-    for (int tries = 0; ; tries++) begin
-      ring_shift_frame(next, result);
-      if (result[82]) break;
-      if (tries == POLL_LIMIT) begin
-        fail($sformatf("no result for %s", frame_text(frame)));
-        break;
-      end
-      ring_idle(RESULT_WAIT);
-    end
-    window_open = 1'b0;
-    staged = next;
-    staged_valid = 1'b1;
+    ring_poll(frame, next, result);
     command_count++;
   endtask
 
@@ -1306,19 +1247,6 @@ module majuro_adt_tb;
     batch.push_back(frame_of(COMMAND_READ, address, '0));
   endfunction
 
-  // Poll until a result frame comes out
-  task automatic poll_result(output logic [95:0] result);
-    for (int tries = 0; tries <= POLL_LIMIT; tries++) begin
-      ring_idle(RESULT_WAIT);
-      ring_shift_frame('0, result);
-      if (result[82]) break;
-    end
-    window_open = 1'b0;
-    staged = '0;
-    staged_valid = 1'b1;
-    if (!result[82]) fail("no result frame");
-  endtask
-
   // Read an address back after a reset, retrying refused answers
   task automatic read_back(input logic [15:0] address, output logic [63:0] data);
     logic [95:0] frame;
@@ -1334,9 +1262,11 @@ module majuro_adt_tb;
     data = result[63:0];
   endtask
 
-  // Ring server: the only process that drives the ring ports
+  // Ring server: the only process that drives the ring ports. The tests hand it each
+  // operation through the short tasks below, because Verilator inlines a task at every
+  // call and the ring tasks called from each test grow the build past 100 MB of C++.
   typedef enum int {
-    OPERATION_IDLE, OPERATION_SHIFT, OPERATION_UPDATE, OPERATION_TICK, OPERATION_TRANSFER,
+    OPERATION_IDLE, OPERATION_SHIFT, OPERATION_UPDATE, OPERATION_TICK,
     OPERATION_COMMAND, OPERATION_BATCH, OPERATION_POLL, OPERATION_READ_BACK
   } operation_t;
 
@@ -1363,10 +1293,9 @@ module majuro_adt_tb;
           ring_tick(operation_count[2], operation_count[1], operation_count[0], data_out);
           operation_result = 96'(data_out);
         end
-        OPERATION_TRANSFER: ring_do(operation_frame, operation_next, operation_result);
         OPERATION_COMMAND:  ring_command(operation_frame, operation_next, operation_result);
         OPERATION_BATCH:    run_batch(operation_count[0]);
-        OPERATION_POLL:     poll_result(operation_result);
+        OPERATION_POLL:     ring_poll(operation_frame, operation_next, operation_result);
         OPERATION_READ_BACK: begin
           read_back(operation_frame[79:64], operation_result[63:0]);
         end
@@ -1405,11 +1334,6 @@ module majuro_adt_tb;
     data_out = operation_result[0];
   endtask
 
-  task automatic transfer(input logic [95:0] frame, input logic [95:0] next, output logic [95:0] result);
-    ring_operation(OPERATION_TRANSFER, frame, next, 0);
-    result = operation_result;
-  endtask
-
   task automatic command(input logic [95:0] frame, input logic [95:0] next, output logic [95:0] result);
     ring_operation(OPERATION_COMMAND, frame, next, 0);
     result = operation_result;
@@ -1419,8 +1343,8 @@ module majuro_adt_tb;
     ring_operation(OPERATION_BATCH, '0, '0, int'(require_ok));
   endtask
 
-  task automatic poll(output logic [95:0] result);
-    ring_operation(OPERATION_POLL, '0, '0, 0);
+  task automatic poll(input logic [95:0] frame, input logic [95:0] next, output logic [95:0] result);
+    ring_operation(OPERATION_POLL, frame, next, 0);
     result = operation_result;
   endtask
 
@@ -1916,6 +1840,30 @@ module majuro_adt_tb;
     clear_sticky();
   endtask
 
+  // One crossing of the regular traffic replaced by the given strobe and beats
+  task automatic beats_scenario(string name, bit strobe, bit filled, int offsets [5], logic [31:0] must_set,
+                                logic [31:0] must_clear);
+    longint base;
+    bit beats;
+    beats = 1'b0;
+    foreach (offsets[k]) if (offsets[k] != 255) beats = 1'b1;
+    keepalive_stop(base);
+    if (strobe) plan_strobe(base, filled, 1'b0);
+    if (beats) plan_beats(base, offsets);
+    keepalive_start(base + FRAME_CYCLES, 1'b1);
+    scenario(name, must_set, must_clear);
+  endtask
+
+  // Stop the traffic, reset the core and run it again with a crossing offset
+  task automatic restart_orbit(int slot, int offset);
+    longint next;
+    keepalive_stop(next);
+    core_reset_pulse();
+    write_register(ADDRESS_MODEL_SLOT, 64'(slot));
+    write_register(ADDRESS_OFFSET, 64'(offset));
+    write_register(ADDRESS_CONTROL, 64'd1);
+  endtask
+
   task automatic test_errors();
     longint base;
     longint next;
@@ -1924,7 +1872,9 @@ module majuro_adt_tb;
     int late_cycles [3] = '{1, 5, 13};
     int early_cycles [5] = '{8, 11, 13, 20, 27};
     logic [31:0] errors_all;
+    logic [31:0] beat_error;
     errors_all = STICKY_MASK;
+    beat_error = 32'(1) << BIT_BEAT;
 
     bench_start();
     run_case("orbit", 1'b0);
@@ -1938,48 +1888,21 @@ module majuro_adt_tb;
     check_status_bits(32'h0000_0006, errors_all | 32'h1, "regular traffic");
 
     // Legal gaps
-    keepalive_stop(base);
-    plan_strobe(base, 1'b1, 1'b0);
-    plan_beats(base, '{0, 2, 5, 7, 255});
-    keepalive_start(base + FRAME_CYCLES, 1'b1);
-    scenario("beats with gaps", 32'h0, errors_all);
+    beats_scenario("beats with gaps", 1'b1, 1'b1, '{0, 2, 5, 7, 255}, 32'h0, errors_all);
 
     // Missing, late and extra beats
-    keepalive_stop(base);
-    plan_strobe(base, 1'b1, 1'b0);
-    plan_beats(base, '{0, 1, 3, 255, 255});
-    keepalive_start(base + FRAME_CYCLES, 1'b1);
-    scenario("missing beat", 32'(1) << BIT_BEAT, errors_all & ~(32'(1) << BIT_BEAT));
-
-    keepalive_stop(base);
-    plan_strobe(base, 1'b1, 1'b0);
-    plan_beats(base, '{0, 1, 2, 9, 255});
-    keepalive_start(base + FRAME_CYCLES, 1'b1);
-    scenario("late beat", 32'(1) << BIT_BEAT, errors_all & ~(32'(1) << BIT_BEAT));
-
-    keepalive_stop(base);
-    plan_strobe(base, 1'b1, 1'b0);
-    plan_beats(base, '{0, 1, 2, 3, 4});
-    keepalive_start(base + FRAME_CYCLES, 1'b1);
-    scenario("extra beat", 32'(1) << BIT_BEAT, errors_all & ~(32'(1) << BIT_BEAT));
+    beats_scenario("missing beat", 1'b1, 1'b1, '{0, 1, 3, 255, 255}, beat_error, errors_all & ~beat_error);
+    beats_scenario("late beat", 1'b1, 1'b1, '{0, 1, 2, 9, 255}, beat_error, errors_all & ~beat_error);
+    beats_scenario("extra beat", 1'b1, 1'b1, '{0, 1, 2, 3, 4}, beat_error, errors_all & ~beat_error);
 
     // Beats of an empty crossing are checked but not used
-    keepalive_stop(base);
-    plan_strobe(base, 1'b0, 1'b0);
-    plan_beats(base, '{0, 1, 2, 3, 255});
-    keepalive_start(base + FRAME_CYCLES, 1'b1);
-    scenario("empty crossing with beats", 32'h0, errors_all);
+    beats_scenario("empty crossing with beats", 1'b1, 1'b0, '{0, 1, 2, 3, 255}, 32'h0, errors_all);
 
     // Missing strobe mid-train: crossing numbers go on, nothing is dropped
-    keepalive_stop(base);
-    keepalive_start(base + FRAME_CYCLES, 1'b1);
-    scenario("missing strobe", 32'(1) << BIT_MISSING, errors_all & ~(32'(1) << BIT_MISSING));
-
-    keepalive_stop(base);
-    plan_beats(base, '{0, 1, 2, 3, 255});
-    keepalive_start(base + FRAME_CYCLES, 1'b1);
-    scenario("beats without a strobe", (32'(1) << BIT_MISSING) | (32'(1) << BIT_BEAT),
-             (32'(1) << BIT_MISALIGNED) | (32'(1) << BIT_DROPPED) | (32'(1) << BIT_ORBIT));
+    beats_scenario("missing strobe", 1'b0, 1'b0, '{255, 255, 255, 255, 255}, 32'(1) << BIT_MISSING,
+                   errors_all & ~(32'(1) << BIT_MISSING));
+    beats_scenario("beats without a strobe", 1'b0, 1'b0, '{0, 1, 2, 3, 255}, (32'(1) << BIT_MISSING) | beat_error,
+                   (32'(1) << BIT_MISALIGNED) | (32'(1) << BIT_DROPPED) | (32'(1) << BIT_ORBIT));
 
     // Late strobes after a missing one keep the crossing number
     /*verilator unroll_disable*/
@@ -2018,11 +1941,7 @@ module majuro_adt_tb;
     // Offset 100, a start 100 crossings before the marker: no orbit error
     note("orbit: offset 100 from crossing 3464");
     slot = model_slot;
-    keepalive_stop(base);
-    core_reset_pulse();
-    write_register(ADDRESS_MODEL_SLOT, 64'(slot));
-    write_register(ADDRESS_OFFSET, 64'd100);
-    write_register(ADDRESS_CONTROL, 64'd1);
+    restart_orbit(slot, 100);
     bunch_check = 1'b1;
     bunch_check_from = 0;
     keepalive_markers = 1'b1;
@@ -2042,11 +1961,7 @@ module majuro_adt_tb;
     // Start at an arbitrary crossing of the orbit: the marker aligns the numbers
     start_bunch = random_range(3300, 3450);
     note($sformatf("orbit: start at crossing %0d", start_bunch));
-    keepalive_stop(base);
-    core_reset_pulse();
-    write_register(ADDRESS_MODEL_SLOT, 64'(slot));
-    write_register(ADDRESS_OFFSET, 64'd100);
-    write_register(ADDRESS_CONTROL, 64'd1);
+    restart_orbit(slot, 100);
     keepalive_bunch = start_bunch;
     keepalive_start(cycle + 30, 1'b1);
     bunch_check = 1'b1;
@@ -2057,11 +1972,7 @@ module majuro_adt_tb;
 
     // Offset 0: the counter starts at 3400, then the marker is expected at its wrap to 0
     note("orbit: offset 0 at the counter wrap");
-    keepalive_stop(base);
-    core_reset_pulse();
-    write_register(ADDRESS_MODEL_SLOT, 64'(slot));
-    write_register(ADDRESS_OFFSET, 64'd3400);
-    write_register(ADDRESS_CONTROL, 64'd1);
+    restart_orbit(slot, 3400);
     keepalive_markers = 1'b0;
     bunch_check = 1'b0;
     base = cycle + 30;
@@ -2104,6 +2015,25 @@ module majuro_adt_tb;
     /*verilator unroll_disable*/
     foreach (addresses[i]) batch_read(addresses[i]);
     batch_run(1'b1);
+  endtask
+
+  // Hold rst_n low, check that an update is answered IN_RESET, then release rst_n
+  task automatic expect_in_reset(logic [15:0] address, string what);
+    logic [95:0] frame;
+    logic [95:0] unused;
+    logic [95:0] result;
+    longint update_cycle;
+    core_reset_hold = 1'b1;
+    idle_ring(8);
+    frame = frame_of(COMMAND_WRITE, address, 64'h1_2345);
+    shift_ring(frame, unused);
+    update_ring(update_cycle);
+    idle_ring(4);
+    shift_ring('0, result);
+    staged = '0;
+    if (result !== {frame[95:87], 3'(STATUS_IN_RESET), 1'b1, 1'b1, frame[81:0]})
+      fail($sformatf("%s: %s", what, frame_text(result)));
+    core_reset_hold = 1'b0;
   endtask
 
   task automatic expect_value(logic [15:0] address, logic [63:0] value, string what);
@@ -2322,7 +2252,7 @@ module majuro_adt_tb;
     update_ring(update_cycle);
     shift_ring(second, unused);
     update_ring(update_cycle);
-    poll(result);
+    poll(frame, '0, result);
     apply_write(frame[79:64], frame[63:0]);
     if (!(result[83] && result[82] && result[86:84] == STATUS_OK && result[81:0] === frame[81:0]))
       fail($sformatf("update in the result edge: expected the first result with refused = 1, got %s", frame_text(result)));
@@ -2331,17 +2261,7 @@ module majuro_adt_tb;
 
     // IN_RESET while the core is in reset
     note("update during a core reset");
-    core_reset_hold = 1'b1;
-    idle_ring(8);
-    frame = frame_of(COMMAND_WRITE, ADDRESS_THRESHOLD + 16'd1, 64'h1_2345);
-    shift_ring(frame, unused);
-    update_ring(update_cycle);
-    idle_ring(4);
-    shift_ring('0, result);
-    staged = '0;
-    if (result !== {frame[95:87], 3'(STATUS_IN_RESET), 1'b1, 1'b1, frame[81:0]})
-      fail($sformatf("update during a core reset: %s", frame_text(result)));
-    core_reset_hold = 1'b0;
+    expect_in_reset(ADDRESS_THRESHOLD + 16'd1, "update during a core reset");
     idle_ring(10);
     retry_allowed = 1'b1;
     expect_value(ADDRESS_THRESHOLD + 16'd1, 64'd0, "write refused in reset");
@@ -2362,7 +2282,7 @@ module majuro_adt_tb;
     end
     if (stream_out[95:0] !== frame) fail($sformatf("frame before the stream came out as %s", frame_text(stream_out[95:0])));
     if (stream_out[479:96] !== stream[383:0]) fail("ring_out did not pass the stream through unchanged");
-    poll(result);
+    poll(frame, '0, result);
     check_result(frame, result);
     expect_value(ADDRESS_THRESHOLD + 16'd3, 64'h2_A5C3, "write carried out after the core reset");
 
@@ -2471,7 +2391,7 @@ module majuro_adt_tb;
     for (int i = 1; i < 96; i++) tick_ring(1'b1, 1'b0, frame[i], bit_out);
     update_ring(update_cycle);
     command_started(frame, update_cycle);
-    poll(result);
+    poll(frame, '0, result);
     check_result(frame, result);
     expect_value(ADDRESS_THRESHOLD, 64'h2_0002, "frame shifted from the fifth edge after a ring reset");
 
@@ -2578,17 +2498,7 @@ module majuro_adt_tb;
     end
 
     // A ring update while rst_n is held low is answered IN_RESET
-    core_reset_hold = 1'b1;
-    idle_ring(8);
-    frame = frame_of(COMMAND_WRITE, ADDRESS_THRESHOLD + 16'd5, 64'h1_2345);
-    shift_ring(frame, unused);
-    update_ring(update_cycle);
-    idle_ring(4);
-    shift_ring('0, result);
-    staged = '0;
-    if (result !== {frame[95:87], 3'(STATUS_IN_RESET), 1'b1, 1'b1, frame[81:0]})
-      fail($sformatf("update with rst_n low in test mode: %s", frame_text(result)));
-    core_reset_hold = 1'b0;
+    expect_in_reset(ADDRESS_THRESHOLD + 16'd5, "update with rst_n low in test mode");
     idle_ring(2);
     write_register(ADDRESS_THRESHOLD + 16'd5, 64'h1_2345);
     expect_value(ADDRESS_THRESHOLD + 16'd5, 64'h1_2345, "write after rst_n rises in test mode");
@@ -2610,7 +2520,7 @@ module majuro_adt_tb;
     for (int i = 0; i < 96; i++) tick_ring(1'b1, 1'b0, frame[i], bit_out);
     update_ring(update_cycle);
     command_started(frame, update_cycle);
-    poll(result);
+    poll(frame, '0, result);
     check_result(frame, result);
     expect_value(ADDRESS_THRESHOLD + 16'd6, 64'h2_A55A, "frame shifted from the first edge after a ring reset in test mode");
 
@@ -2682,16 +2592,7 @@ module majuro_adt_tb;
       command_started(frame, update_cycle);
       if (frame_cycle_of(update_cycle) != target)
         fail($sformatf("testbench: update edge at frame cycle %0d, aimed at %0d", frame_cycle_of(update_cycle), target));
-      idle_ring(RESULT_WAIT);
-      /*verilator unroll_disable*/
-      for (int tries = 0; tries <= POLL_LIMIT; tries++) begin
-        shift_ring(sram_write, result);
-        if (result[82]) break;
-        idle_ring(RESULT_WAIT);
-      end
-      window_open = 1'b0;
-      staged = sram_write;
-      staged_valid = 1'b1;
+      poll(frame, sram_write, result);
       check_result(frame, result);
 
       // Weight write polled until the engine has drained

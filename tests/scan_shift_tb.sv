@@ -11,52 +11,10 @@ module scan_shift_tb;
   localparam int  WORDS = 256;
   localparam int  MARKER_AT = 8;
 
-  logic         clk = 1'b0;
-  logic         ring_clk = 1'b0;
-  logic         rst_n = 1'b1;
-  logic         ring_rst_n = 1'b1;
-  logic         west_strobe = 1'b0;
-  logic         west_filled = 1'b0;
-  logic         west_orbit = 1'b0;
-  logic         west_valid = 1'b0;
-  logic [127:0] west_data = '0;
-  logic         ring_in = 1'b0;
-  logic         ring_shift = 1'b0;
-  logic         ring_update = 1'b0;
-  logic         scan_en = 1'b1;
-  logic         scan_mode = 1'b1;
-  logic [15:0]  scan_in = '0;
-
-  wire          east_valid;
-  wire [7:0]    east_algo;
-  wire [17:0]   east_score;
-  wire [11:0]   east_crossing;
-  wire          ring_out;
-  wire [15:0]   scan_out;
-
-  majuro_adt dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_rst_n),
-    .west_strobe   (west_strobe),
-    .west_filled   (west_filled),
-    .west_orbit    (west_orbit),
-    .west_valid    (west_valid),
-    .west_data     (west_data),
-    .east_valid    (east_valid),
-    .east_algo     (east_algo),
-    .east_score    (east_score),
-    .east_crossing (east_crossing),
-    .ring_in       (ring_in),
-    .ring_shift    (ring_shift),
-    .ring_update   (ring_update),
-    .ring_out      (ring_out),
-    .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  // Ports, in scan shift from time 0
+  localparam logic RESETS_AT_START = 1'b1;
+  localparam logic SCAN_AT_START = 1'b1;
+  `include "majuro_adt_ports.svh"
 
   // Both clocks at the shift period, on the same edges
   always #(PERIOD_NS / 2.0) clk = !clk;
