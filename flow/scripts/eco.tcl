@@ -44,15 +44,19 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# Return the slower threshold-voltage twins of a cell, slowest first.
-# ASAP7 names each flavour by its suffix: R (regular) is the slowest, then
-# L (low) and SL (super-low). The twins share the footprint and every metal
-# shape, so a swap needs no new wiring.
-proc slower_vt_masters {master} {
+# Return the slower or faster threshold-voltage twins of a cell, farthest
+# first. ASAP7 names each flavour by its suffix: R (regular) is the slowest,
+# then L (low) and SL (super-low). The twins share the footprint and every
+# metal shape, so a swap needs no new wiring.
+proc vt_twins {master direction} {
     if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
         return {}
     }
-    set order [dict get {SL {R L} L {R} R {}} $vt]
+    if {$direction eq "slower"} {
+        set order [dict get {SL {R L} L {R} R {}} $vt]
+    } else {
+        set order [dict get {R {SL L} L {SL} SL {}} $vt]
+    }
     set twins {}
     foreach twin $order {
         if {[[ord::get_db] findMaster $stem$twin] ne "NULL" &&
@@ -132,7 +136,7 @@ proc hold_vt_swap {margin setup_guard} {
                 set name [get_full_name $inst]
                 set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
                 set hold_before [worst_slack -min]
-                foreach twin [slower_vt_masters $master] {
+                foreach twin [vt_twins $master slower] {
                     # Time in full after each swap: the incremental update
                     # left worst slack stale after a flop was swapped and
                     # swapped back, by some 900 ps.
@@ -166,6 +170,107 @@ proc hold_vt_swap {margin setup_guard} {
     }
     return $swapped
 }
+
+# Return the cells that drive pins over their slew limit, leaving out the
+# clock tree, the flops and the clock gates
+proc slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::error FLW 952 "The slew report names $name, which is no pin."
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && ![drives_clock $inst] && ![[$inst getMaster] isSequential] &&
+                ![string match ICG* [[$inst getMaster] getName]]} {
+                dict set drivers [$inst getName] $inst
+            }
+        }
+    }
+    return [dict values $drivers]
+}
+
+# Raise setup slack by moving the combinational cells of the failing paths
+# to a faster threshold voltage. A swap stands only if worst setup slack
+# rises and worst hold slack does not fall under zero or its old value.
+# Returns the number of cells swapped.
+proc setup_vt_swap {} {
+    set swapped 0
+    for {set round 1} {$round <= 5 && [worst_slack -max] < 0} {incr round} {
+        set cells [dict create]
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                              -endpoint_path_count 1 -slack_max 0] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL" || ![$pin is_driver]} {
+                    continue
+                }
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {$db_inst eq "NULL" || [$db_inst isBlock] || [drives_clock $db_inst] ||
+                    [[$db_inst getMaster] isSequential] ||
+                    [string match ICG* [[$db_inst getMaster] getName]]} {
+                    continue
+                }
+                dict set cells [get_full_name $inst] $inst
+            }
+        }
+        set round_swaps 0
+        dict for {name inst} $cells {
+            set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+            set twin [lindex [vt_twins $master faster] 0]
+            if {$twin eq "" || [worst_slack -max] >= 0} {
+                continue
+            }
+            set setup_before [worst_slack -max]
+            set hold_before [worst_slack -min]
+            replace_cell $inst $twin
+            sta::delays_invalid
+            if {[worst_slack -max] > $setup_before && [worst_slack -min] >= min(0.0, $hold_before)} {
+                puts "ECO setup swap: $name $master -> $twin"
+                incr round_swaps
+            } else {
+                replace_cell $inst $master
+                sta::delays_invalid
+            }
+        }
+        incr swapped $round_swaps
+        if {$round_swaps == 0} {
+            break
+        }
+    }
+    return $swapped
+}
+
+# Mend setup and slew by faster threshold voltages
+# Only threshold voltages change here, so the wiring stays. Flops, clock
+# gates and the tree's cells keep theirs, so that none becomes SLVT. A cell
+# that drives pins over their slew limit moves to its fastest twin.
+set setup_swaps [setup_vt_swap]
+set slew_swaps 0
+for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+    foreach inst [slew_drivers] {
+        set master [[$inst getMaster] getName]
+        set twin [lindex [vt_twins $master faster] 0]
+        if {$twin ne ""} {
+            replace_cell [get_cells [string map {\\ ""} [$inst getName]]] $twin
+            puts "ECO slew swap: [$inst getName] $master -> $twin"
+            incr slew_swaps
+        }
+    }
+    sta::delays_invalid
+}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source/6_final.spef
+}
+eco_figures "after the speed-up swaps ($setup_swaps for setup, $slew_swaps for slew)"
 
 # Repair, unless nothing fails
 # ECO_HOLD_MARGIN is the hold slack that the ECO aims for (ps). Slack under
