@@ -40,7 +40,7 @@ write_cell_models() {
 
   # read_liberty skips the clock gates, whose function is a statetable, so
   # each gets a latch model here
-  for gate in $(grep -o 'ICGx[0-9p]*_ASAP7_75t_[A-Z]*' "$netlist" | sort -u); do
+  for gate in $(grep -oE 'ICGx[0-9p]*(DC)?_ASAP7_75t_[A-Z]*' "$netlist" | sort -u); do
     cat <<VERILOG
 module $gate (input CLK, input ENA, input SE, output GCLK);
   reg enable;
