@@ -9,9 +9,11 @@ and the crossing number to the decision logic on its east edge. The ports, the
 register map and the ring frame are in the Majuro-ADT interface document, and
 the function in the Majuro-ADT specification.
 
-Figures are those of the signed-off run rebuild-1, whose sign-off is
-signoff-3. They are collected in the tables marked with the run, and each is
-taken from the final layout unless the table says otherwise.
+Figures are those of release-1, the run of release 1.0, unless a table
+names rebuild-1, the earlier signed-off run whose pins, supply straps and
+scan chains release 1.0 keeps. They are collected in the tables marked with
+the run, and each is taken from the final layout unless the table says
+otherwise.
 
 Views
 -----
@@ -201,7 +203,7 @@ straps. The drop figures below assume ideal supplies on all 26 shapes of
 each net over their whole length, so the drop of your grid up to the straps
 adds to them.
 
-.. list-table:: Static drop, signoff-3
+.. list-table:: Static drop, release-1
    :header-rows: 1
 
    * - Figure
@@ -209,15 +211,15 @@ adds to them.
    * - supply
      - 0.7 V (typical corner)
    * - power assumed
-     - 72.5 mW on the full workload: 20.8 mW in the standard cells and
+     - 73.3 mW on the full workload: 21.6 mW in the standard cells and
        51.7 mW in the SRAMs (their Liberty view's 23.7 mW plus 3.5 mW
        added for each SRAM)
    * - current
-     - about 104 mA in each net
+     - about 105 mA in each net
    * - worst drop, ``VSS``
      - 1.20% (8.4 mV)
    * - worst drop, ``VDD``
-     - 0.98% (6.9 mV)
+     - 0.93% (6.5 mV)
    * - limit inside the macro
      - 3% per rail
 
@@ -229,7 +231,7 @@ Clocks
 inside the macro from the ``clk`` and ``ring_clk`` pins. Balance your tree to
 the insertion delays below. The timing models already contain them.
 
-.. list-table:: Clock arrival at the registers, rebuild-1 and signoff-3
+.. list-table:: Clock arrival at the registers, release-1
    :header-rows: 1
 
    * - Clock
@@ -239,43 +241,45 @@ the insertion delays below. The timing models already contain them.
      - Skew among the flops (ps)
    * - ``clk``
      - slow
-     - 339.4
-     - 311.2, 364.1, 409.2
-     - 98.0
+     - 351.7
+     - 346.3, 377.4, 399.6
+     - 53.3
    * - ``clk``
      - typical
-     - 254.4
+     - 263.6
      - not reported
      - not reported
    * - ``clk``
      - fast
-     - 205.4
-     - 165.2, 191.4, 213.1
-     - 47.9
+     - 212.6
+     - 181.3, 198.0, 212.6
+     - 31.3
    * - ``ring_clk``
      - slow
-     - 189.3
-     - 183.4, 203.8, 207.3
-     - 23.9
+     - 188.7
+     - 106.3, 204.1, 212.3
+     - 106.0
    * - ``ring_clk``
      - typical
-     - 140.5
+     - 140.1
      - not reported
      - not reported
    * - ``ring_clk``
      - fast
-     - 112.5
-     - 97.4, 104.6, 106.9
-     - 9.5
+     - 112.3
+     - 57.2, 104.0, 108.2
+     - 51.1
 
 The mean arrival comes from sign-off's clocks check. It is taken midway
 between the early and late arrival at the registers, leaving out the clock
 gates and the SRAMs. The flop columns come from ``scripts/clock_report.tcl``
 on the final layout, with late arrivals at the slow corner and early ones at
 the fast corner, over the 7,298 flops on ``clk`` and 189 on ``ring_clk``. The
-typical corner was not in that report. The 182 registers on ``clk`` port paths
-lie within 23.9 ps of the mean at the slow corner, 16.8 ps at the typical and
-12.8 ps at the fast corner, against a limit of 44.55 ps.
+typical corner was not in that report. The 188 registers on ``clk`` port paths
+lie within 18.0 ps of the mean at the slow corner, 16.3 ps at the typical and
+14.4 ps at the fast corner, against a limit of 44.55 ps. The early
+``ring_clk`` flops are its ungated registers, the ring request and the reset
+synchronizers, which the tree does not delay to the gated ones.
 
 Timing at the ports
 -------------------
@@ -287,7 +291,7 @@ corner. The table does this for the ``clk`` ports, in ps after the rising
 edge at the ``clk`` pin. The ring and scan ports take 40% of their clock's
 period on each side, from that clock's mean arrival in the same way.
 
-.. list-table:: Port windows at the clk pin, signoff-3
+.. list-table:: Port windows at the clk pin, release-1
    :header-rows: 1
 
    * - Corner
@@ -296,25 +300,24 @@ period on each side, from that clock's mean arrival in the same way.
      - ``east_*`` valid by
      - ``east_*`` changes no earlier than
    * - slow
-     - 739.4
-     - 339.4
-     - 785.4
-     - 339.4
+     - 751.7
+     - 351.7
+     - 797.7
+     - 351.7
    * - typical
-     - 654.4
-     - 254.4
-     - 700.4
-     - 254.4
+     - 663.6
+     - 263.6
+     - 709.6
+     - 263.6
    * - fast
-     - 605.4
-     - 205.4
-     - 651.4
-     - 205.4
+     - 612.6
+     - 212.6
+     - 658.6
+     - 212.6
 
-The ``west_*`` hold margin is small: the worst hold slack of the macro is
-+3.5 ps at the fast corner, on a ``west_data`` path into the capture
-registers (signoff-3). Keep every west input stable until the time in the
-table.
+The worst hold slack of the macro is +2.8 ps at the fast corner, from the
+``scan_in[4]`` port into a scan input, and every ``west_*`` path has at least
+8 ps (release-1). Keep every input stable until the time in the table.
 
 The resets are asynchronous and are bounded to one core period (891 ps) from
 their pins into the reset synchronizers. ``scan_en`` and ``scan_mode`` are
@@ -400,7 +403,7 @@ synchronizers so that the internal resets follow the reset pins) and
 (100 MHz) and 40% of the period on each side of the scan ports. While
 ``scan_en`` is 1 every clock gate passes its clock and the SRAMs are neither
 read nor written. ``scripts/scan_shift.sh`` flushed every chain of the final
-netlist at 10 ns and found all 2,048 SRAM words unchanged (rebuild-1).
+netlist at 10 ns and found all 2,048 SRAM words unchanged (rebuild-1 and release-1).
 Capture cycles (``scan_en`` = 0 with ``scan_mode`` = 1) have no timing mode
 of their own.
 
@@ -427,12 +430,13 @@ Workload power
 --------------
 
 The testbench's three workloads are described in the specification, section
-Workloads. The cell power below is from ``scripts/power_workloads.sh`` at the
-typical corner with the final parasitics (rebuild-1). The SRAM figure is the
-estimate of 3.5 mW for each of the eight SRAMs, and it does not follow the
-workload.
+Workloads. Cell and SRAM power below are from ``scripts/power_workloads.sh``
+at the typical corner with the final parasitics and each workload's own
+activity (release-1). The SRAM figure is the SRAM Liberty view's power, an
+estimate, since the view is typical-only. Sign-off's IR analysis adds
+3.5 mW for each SRAM on top of it.
 
-.. list-table:: Workload power, rebuild-1
+.. list-table:: Workload power, release-1
    :header-rows: 1
 
    * - Workload
@@ -442,23 +446,23 @@ workload.
      - Cells against full
      - Total against full
    * - full
-     - 20.642
-     - 28.0
-     - 48.6
+     - 21.604
+     - 23.673
+     - 45.276
      - 100%
      - 100%
    * - fill
-     - 15.712
-     - 28.0
-     - 43.7
-     - 76.1%
-     - 89.9%
+     - 16.645
+     - 17.784
+     - 34.429
+     - 77.0%
+     - 76.0%
    * - idle
-     - 2.343
-     - 28.0
-     - 30.3
-     - 11.4%
-     - 62.4%
+     - 3.169
+     - 1.031
+     - 4.200
+     - 14.7%
+     - 9.3%
 
 The project's targets apply to the cell power: idle at most 15% and fill at
 most 80% of full.

@@ -169,6 +169,46 @@ its own, in the file of the run's name.
      - 0
      - 0
      - 9855.7
+   * - cts-4
+     - clock tree and repair on the placement of rebuild-1, balanced tree and ordered chains
+     - +34.3
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - not read
+   * - release-1 (global route)
+     - global route and repair in the clean clone
+     - +1.1
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - not read
+   * - release-1 (routed)
+     - detailed route, flow's view on the final report's SPEF
+     - -4.5
+     - -8.5
+     - -0.1
+     - 0
+     - 0
+     - not read
+   * - eco-5
+     - ECO stage of release-1: 3 speed-up and 29 hold threshold-voltage swaps
+     - +5.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 9679.6
+   * - release-1 (sign-off)
+     - sign-off of eco-5 with --record and with --release, SIGNOFF PASS
+     - +5.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 9679.6
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -183,3 +223,8 @@ final report's SPEF, which the ECO stage reads.
 rebuild-1 repeats route-2 up to the routed database, pass for pass, from a
 clean checkout on eight threads; eco-4 is its ECO stage at the flow's 8 ps
 margin, and signoff-3 the sign-off inside the same ``make signoff``.
+
+cts-4 ran on the placement of rebuild-1 in a folder of its own; its table
+row is the last of the trials recorded in its file. release-1 is the release
+run from a clean clone, with the flow's view up to the routed database, and
+eco-5 its ECO stage.
