@@ -203,6 +203,9 @@ Weaknesses that stay listed:
 - `flow/scripts/post_cts.tcl` and `scripts/clock_report.tcl` each carry their
   own procedures for clock arrival, net drivers and port registers, which
   `duplicates` reports; the flow script was left as the release ran it.
+- The proof wrappers in `tests/formal/` repeat the port lists of the RTL
+  modules they wrap, because the solver's free inputs must be ports of its
+  top, and `duplicates` reports them.
 - The scan enable's slew into eight clock gates came out 0.9 ps over the
   Liberty limit after routing, and the ECO stage mended it by a swap. The
   flow repairs slew without a margin.
