@@ -125,14 +125,12 @@ run() {
     name=LIBS_$corner
     libs=${!name}
     echo "check_views: timing the netlist flat at the $corner corner"
-    if [ $netlist = 1 ]; then
-      run "flat_$corner" "flat $corner" env CHECK_STEP=flat VIEWS_DIR="$views" VIEW_CORNER="$corner" LIB_FILES="$libs" \
-        CHECK_NETLIST=1 sta -no_splash -threads $threads -exit $script
-      netlist=0
-    else
-      run "flat_$corner" "flat $corner" env CHECK_STEP=flat VIEWS_DIR="$views" VIEW_CORNER="$corner" LIB_FILES="$libs" \
-        sta -no_splash -threads $threads -exit $script
-    fi
+    # Read the netlist's ports and instances back in the first session only
+    netlist_check=()
+    [ $netlist = 1 ] && netlist_check=(CHECK_NETLIST=1)
+    run "flat_$corner" "flat $corner" env CHECK_STEP=flat VIEWS_DIR="$views" VIEW_CORNER="$corner" LIB_FILES="$libs" \
+      "${netlist_check[@]}" sta -no_splash -threads $threads -exit $script
+    netlist=0
     run "shift_$corner" "sdc shift $corner" env CHECK_STEP=sdc VIEW_MODE=shift VIEWS_DIR="$views" VIEW_CORNER="$corner" \
       LIB_FILES="$libs" sta -no_splash -threads $threads -exit $script
     run "func_$corner" "sdc func $corner" env CHECK_STEP=sdc VIEW_MODE=func VIEWS_DIR="$views" VIEW_CORNER="$corner" \
