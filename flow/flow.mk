@@ -4,6 +4,7 @@ FLOW_WORK    ?= build/flow
 FLOW_MAKE     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK)
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/majuro_adt/base
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/majuro_adt/eco
+ECO_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/majuro_adt/eco_route
 FLOOR_CHECK   = openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-eco flow-all \
@@ -32,19 +33,32 @@ flow-route:
 flow-final:
 	$(FLOW_MAKE) finish
 
-# Repair the routed database and stream it again, as the variant eco
-# The ECO writes the database unchanged when nothing fails, so that sign-off
-# always reads the variant. It raises hold slack under ECO_HOLD_MARGIN (ps)
-# by threshold-voltage swaps, which keep the wiring. Flat timing at the top
-# can read hold inside a block some 4 to 6 ps worse than the block alone,
-# and the flow's extraction read hold 0.7 to 0.8 ps better than sign-off's
-# on route-2, so the margin is 8 ps.
+# Repair the routed database and stream it again, in two passes
+# Each pass writes the database unchanged when nothing fails, so that
+# sign-off always reads the variant eco. Both raise hold slack under
+# ECO_HOLD_MARGIN (ps) by threshold-voltage swaps, which keep the wiring.
+# The first pass, the variant eco_route, gives what the swaps leave under
+# the margin hold buffers and routes the design again from its guides; its
+# final report extracts the new wiring. The second, the variant eco, trims
+# the clock skew to ECO_CLOCK_SKEW (ps) at the slow corner on those
+# parasitics, then mends setup, slew and hold by swaps only. Flat timing at
+# the top can read hold inside a block some 4 to 6 ps worse than the block
+# alone, and the flow's extraction read hold 0.7 to 0.8 ps better than
+# sign-off's on route-2, so the margin is 8 ps. The trim aims under the
+# 44.55 ps (5% of the period) that the tree must meet, since sign-off
+# extracts its own parasitics.
 ECO_HOLD_MARGIN ?= 8
+ECO_CLOCK_SKEW  ?= 40
 
 flow-eco: flow-final
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(FLOW_RESULTS) \
-		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run \
+	rm -f $(ECO_ROUTE_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=eco_route ECO_SOURCE_DIR=$(FLOW_RESULTS) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFERS=1 ECO_CLOCK_SKEW= run \
+		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_ROUTE_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=eco_route do-6_report
+	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(ECO_ROUTE_RESULTS) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFERS=0 ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) run \
 		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds

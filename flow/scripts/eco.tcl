@@ -249,6 +249,36 @@ proc setup_vt_swap {} {
     return $swapped
 }
 
+# The ECO's aims
+# ECO_HOLD_MARGIN is the hold slack that the ECO aims for (ps). Slack under
+# it is raised first by threshold-voltage swaps, which leave the wiring as
+# it is. With ECO_HOLD_BUFFERS = 1, what the swaps leave under the margin
+# gets hold buffers and a new route; with 0, only negative slack does. A
+# swap keeps ECO_SETUP_GUARD of setup slack on the cell's paths (ps).
+set hold_margin 0
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set hold_buffers 0
+if {[env_var_exists_and_non_empty ECO_HOLD_BUFFERS]} {
+    set hold_buffers $::env(ECO_HOLD_BUFFERS)
+}
+set setup_guard 20
+if {[env_var_exists_and_non_empty ECO_SETUP_GUARD]} {
+    set setup_guard $::env(ECO_SETUP_GUARD)
+}
+
+# Trim the clock skew by threshold-voltage swaps of the tree's cells
+# ECO_CLOCK_SKEW is the spread of clk at the flops that the trim aims for at
+# the slow corner (ps); empty, the tree is left as it is. The trim belongs
+# after the last route, on its extracted parasitics.
+source [file dirname [info script]]/eco_clock.tcl
+set clock_swaps 0
+if {[env_var_exists_and_non_empty ECO_CLOCK_SKEW]} {
+    set clock_swaps [clock_vt_balance $::env(ECO_CLOCK_SKEW) $hold_margin]
+    eco_figures "after the clock trim ($clock_swaps swaps)"
+}
+
 # Mend setup and slew by faster threshold voltages
 # Only threshold voltages change here, so the wiring stays. Flops, clock
 # gates and the tree's cells keep theirs, so that none becomes SLVT. A cell
@@ -273,18 +303,6 @@ foreach corner $::env(CORNERS) {
 eco_figures "after the speed-up swaps ($setup_swaps for setup, $slew_swaps for slew)"
 
 # Repair, unless nothing fails
-# ECO_HOLD_MARGIN is the hold slack that the ECO aims for (ps). Slack under
-# it but not negative is raised by threshold-voltage swaps only, which leave
-# the wiring as it is; negative slack gets hold buffers and a new route.
-# A swap keeps ECO_SETUP_GUARD of setup slack on the cell's paths (ps).
-set hold_margin 0
-if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
-    set hold_margin $::env(ECO_HOLD_MARGIN)
-}
-set setup_guard 20
-if {[env_var_exists_and_non_empty ECO_SETUP_GUARD]} {
-    set setup_guard $::env(ECO_SETUP_GUARD)
-}
 set setup_before [worst_slack -max]
 set setup_failing [expr {$setup_before < 0}]
 set design_failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
@@ -301,12 +319,13 @@ if {!$setup_failing && !$design_failing && [worst_slack -min] < $hold_margin} {
         utl::error FLW 951 "The threshold-voltage swaps took setup slack under the guard."
     }
 }
-set hold_failing [expr {[worst_slack -min] < 0}]
+set hold_failing [expr {[worst_slack -min] < ($hold_buffers ? $hold_margin : 0)}]
 if {!$setup_failing && !$hold_failing && !$design_failing} {
-    if {$swapped == 0} {
+    set all_swaps [expr {$clock_swaps + $setup_swaps + $slew_swaps + $swapped}]
+    if {$all_swaps == 0} {
         puts "ECO: nothing to repair, the database is written unchanged"
     } else {
-        puts "ECO: $swapped cells moved to a slower threshold voltage, the wiring is unchanged"
+        puts "ECO: $all_swaps cells moved to another threshold voltage, the wiring is unchanged"
     }
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -333,9 +352,8 @@ if {$design_failing} {
     repair_design_helper
 }
 
-# Repair hold to a small margin only, because every buffer here is routed
-# again. The flow's margin of 10 ps stands for the estimate's error, which
-# the extracted parasitics no longer carry.
+# Repair hold to the ECO's margin, not the flow's 10 ps, which stands for
+# the estimate's error that the extracted parasitics no longer carry
 if {$setup_failing} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
@@ -366,8 +384,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Destroy the wires of every net on an added or resized cell, and of every
-# net whose pins changed, as where a buffer was removed
+# Count the nets on an added or resized cell, and those whose pins changed,
+# as where a buffer was removed
 set nets [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -386,9 +404,16 @@ foreach net [$block getNets] {
         dict set nets $name $net
     }
 }
+
+# Destroy every signal wire, and keep the guides
+# Read back from the database, a layout that the router finished without a
+# marker shows it some 800 (drt::check_drc on release-1), and its ECO on
+# the kept wires left 1,800 to 3,400 markers that its passes did not clear,
+# also with the wires of every marked net destroyed (eco-5, eco-6). From
+# the guides alone it routes the whole design as the flow's route did.
 set removed 0
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr removed
     }
@@ -404,6 +429,11 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 detailed_route {*}$route_args
 if {![design_is_routed]} {
     utl::error FLW 950 "The ECO left nets unrouted."
+}
+set markers [drt::detailed_route_num_drvs]
+puts "ECO: the router ended with $markers markers"
+if {$markers != 0} {
+    utl::error FLW 955 "The ECO's route ended with $markers markers."
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,0 +1,194 @@
+# Clock skew trim on the routed database, by threshold-voltage swaps of
+# the clock tree's own cells
+#
+# The tree is balanced at the clock tree stage on placement estimates
+# (post_cts.tcl). Once routed and extracted, the same branches spread
+# further: release-1 went from 39.3 ps at placement to 53.3 ps extracted,
+# with the same branches at both ends. Per net, the estimates are close,
+# but their small errors add up along each branch differently. A twin of
+# another threshold voltage has the same footprint and pins, so a swap
+# moves a whole branch by some picoseconds without touching a wire, and the
+# extracted parasitics stay valid. Sourced by eco.tcl, which has read the
+# design, its parasitics and the constraints. Needs vt_twins from eco.tcl.
+
+# Return the late rising arrival (ps) of the clock clk at a pin, at the
+# first corner of CORNERS, or {} if the pin has none
+proc clk_arrival {pin} {
+    set corner [lindex $::env(CORNERS) 0]
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]
+                && $path_corner eq $corner && $clock eq "clk"} {
+            lappend found [expr {[$path arrival] * 1e12}]
+        }
+    }
+    $paths finish
+    return [lindex $found 0]
+}
+
+# Return the tree cells above a clock pin, nearest first: the buffers and
+# clock gates up to the first driver that is neither
+proc clock_cells_above {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set input A
+        } elseif {[string match ICG* $master]} {
+            set input CLK
+        } else {
+            break
+        }
+        lappend cells $driver
+        set net [[$driver findITerm $input] getNet]
+    }
+    return $cells
+}
+
+# Return {low high low_pin high_pin arrivals} of the clk arrivals at the
+# given pins, arrivals being a dictionary by pin
+proc clk_spread {pins} {
+    set low 1e30
+    set high -1e30
+    set low_pin ""
+    set high_pin ""
+    set arrivals [dict create]
+    # A path iterator reads the arrivals as they stand: find them first
+    worst_slack -max
+    foreach pin $pins {
+        set arrival [clk_arrival $pin]
+        if {$arrival eq ""} {
+            utl::error FLW 960 "[get_full_name $pin] has no arrival of clk."
+        }
+        dict set arrivals $pin $arrival
+        if {$arrival < $low} {
+            set low $arrival
+            set low_pin $pin
+        }
+        if {$arrival > $high} {
+            set high $arrival
+            set high_pin $pin
+        }
+    }
+    return [list $low $high $low_pin $high_pin $arrivals]
+}
+
+# Narrow the spread of clk at the flops to target (ps) at the first corner.
+# Each step takes the earliest and the latest flop, and swaps the highest
+# tree cell above it whose branch lies wholly in that half of the spread:
+# to a slower twin for the earliest, a faster one for the latest. A swap
+# stands if the spread narrows and neither worst setup nor worst hold slack
+# falls under its floor: setup the lower of zero and its value before, hold
+# the lower of hold_floor (ps) and its value before. Cells above an SRAM
+# keep their threshold voltage, so that each SRAM keeps its clock ahead of
+# its column's weight registers. Returns the number of swaps that stood.
+proc clock_vt_balance {target hold_floor} {
+    set block [ord::get_db_block]
+
+    # Find the clk flops, and the tree cells above each
+    set flops {}
+    set above [dict create]
+    set below [dict create]
+    set held [dict create]
+    worst_slack -max
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set cells [clock_cells_above $iterm]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            foreach cell $cells {
+                dict set held [$cell getName] 1
+            }
+            continue
+        }
+        if {[clk_arrival $pin] eq ""} {
+            continue
+        }
+        lappend flops $pin
+        dict set above $pin $cells
+        foreach cell $cells {
+            dict lappend below [$cell getName] $pin
+        }
+    }
+    if {![llength $flops]} {
+        utl::error FLW 961 "No flop has an arrival of clk."
+    }
+
+    lassign [clk_spread $flops] low high low_pin high_pin arrival_of
+    set start [expr {$high - $low}]
+    set tried [dict create]
+    set swaps 0
+    while {$high - $low > $target} {
+        set moved 0
+        set middle [expr {($low + $high) / 2}]
+        foreach {pin direction} [list $low_pin slower $high_pin faster] {
+            # The highest cell first, so that one swap moves most flops
+            foreach cell [lreverse [dict get $above $pin]] {
+                set name [$cell getName]
+                if {[dict exists $held $name] || [dict exists $tried $name]} {
+                    continue
+                }
+                set arrivals [lmap flop [dict get $below $name] {dict get $arrival_of $flop}]
+                if {$direction eq "slower" && [tcl::mathfunc::max {*}$arrivals] >= $middle} {
+                    continue
+                }
+                if {$direction eq "faster" && [tcl::mathfunc::min {*}$arrivals] <= $middle} {
+                    continue
+                }
+                set master [[$cell getMaster] getName]
+                set twins [vt_twins $master $direction]
+                if {![llength $twins]} {
+                    continue
+                }
+                dict set tried $name 1
+                set sta_cell [get_cells [string map {\\ ""} $name]]
+                set setup_before [worst_slack -max]
+                set hold_before [worst_slack -min]
+                foreach twin $twins {
+                    replace_cell $sta_cell $twin
+                    sta::delays_invalid
+                    lassign [clk_spread $flops] new_low new_high new_low_pin new_high_pin new_arrival_of
+                    if {$new_high - $new_low < $high - $low - 0.1 &&
+                        [worst_slack -max] >= min(0.0, $setup_before) &&
+                        [worst_slack -min] >= min($hold_floor, $hold_before)} {
+                        puts [format "ECO clock swap: %s %s -> %s, %d flops, clk spread %.1f to %.1f ps" \
+                                  $name $master $twin [llength $arrivals] \
+                                  [expr {$high - $low}] [expr {$new_high - $new_low}]]
+                        lassign [list $new_low $new_high $new_low_pin $new_high_pin $new_arrival_of] \
+                            low high low_pin high_pin arrival_of
+                        incr swaps
+                        set moved 1
+                        break
+                    }
+                    replace_cell $sta_cell $master
+                    sta::delays_invalid
+                }
+                if {$moved} {
+                    break
+                }
+            }
+            if {$moved} {
+                break
+            }
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    puts [format "ECO clock balance: clk flops at %.1f to %.1f ps at the %s corner, spread %.1f ps (was %.1f), %d swaps" \
+              $low $high [lindex $::env(CORNERS) 0] [expr {$high - $low}] $start $swaps]
+    return $swaps
+}
