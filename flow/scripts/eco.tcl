@@ -275,7 +275,7 @@ if {[env_var_exists_and_non_empty ECO_SETUP_GUARD]} {
 source [file dirname [info script]]/eco_clock.tcl
 set clock_swaps 0
 if {[env_var_exists_and_non_empty ECO_CLOCK_SKEW]} {
-    set clock_swaps [clock_vt_balance $::env(ECO_CLOCK_SKEW) $hold_margin]
+    set clock_swaps [clock_vt_balance $::env(ECO_CLOCK_SKEW) $setup_guard $hold_margin]
     eco_figures "after the clock trim ($clock_swaps swaps)"
 }
 

@@ -92,11 +92,12 @@ proc clk_spread {pins} {
 # tree cell above it whose branch lies wholly in that half of the spread:
 # to a slower twin for the earliest, a faster one for the latest. A swap
 # stands if the spread narrows and neither worst setup nor worst hold slack
-# falls under its floor: setup the lower of zero and its value before, hold
-# the lower of hold_floor (ps) and its value before. Cells above an SRAM
-# keep their threshold voltage, so that each SRAM keeps its clock ahead of
-# its column's weight registers. Returns the number of swaps that stood.
-proc clock_vt_balance {target hold_floor} {
+# falls under its floor: for setup the lower of setup_floor (ps) and its
+# value before, for hold the lower of hold_floor (ps) and its value before.
+# Cells above an SRAM keep their threshold voltage, so that each SRAM keeps
+# its clock ahead of its column's weight registers. Returns the number of
+# swaps that stood.
+proc clock_vt_balance {target setup_floor hold_floor} {
     set block [ord::get_db_block]
 
     # Find the clk flops, and the tree cells above each
@@ -162,7 +163,7 @@ proc clock_vt_balance {target hold_floor} {
                     sta::delays_invalid
                     lassign [clk_spread $flops] new_low new_high new_low_pin new_high_pin new_arrival_of
                     if {$new_high - $new_low < $high - $low - 0.1 &&
-                        [worst_slack -max] >= min(0.0, $setup_before) &&
+                        [worst_slack -max] >= min($setup_floor, $setup_before) &&
                         [worst_slack -min] >= min($hold_floor, $hold_before)} {
                         puts [format "ECO clock swap: %s %s -> %s, %d flops, clk spread %.1f to %.1f ps" \
                                   $name $master $twin [llength $arrivals] \
