@@ -94,9 +94,9 @@ proc clk_spread {pins} {
 # stands if the spread narrows and neither worst setup nor worst hold slack
 # falls under its floor: for setup the lower of setup_floor (ps) and its
 # value before, for hold the lower of hold_floor (ps) and its value before.
-# Cells above an SRAM keep their threshold voltage, so that each SRAM keeps
-# its clock ahead of its column's weight registers. Returns the number of
-# swaps that stood.
+# No cell becomes SLVT. Cells above an SRAM keep their threshold voltage,
+# so that each SRAM keeps its clock ahead of its column's weight registers.
+# Returns the number of swaps that stood.
 proc clock_vt_balance {target setup_floor hold_floor} {
     set block [ord::get_db_block]
 
@@ -149,8 +149,10 @@ proc clock_vt_balance {target setup_floor hold_floor} {
                 if {$direction eq "faster" && [tcl::mathfunc::min {*}$arrivals] <= $middle} {
                     continue
                 }
+                # Clock buffers and gates are never SLVT, which
+                # scripts/cell_shares.tcl holds the final layout to
                 set master [[$cell getMaster] getName]
-                set twins [vt_twins $master $direction]
+                set twins [lsearch -all -inline -not -glob [vt_twins $master $direction] *_SL]
                 if {![llength $twins]} {
                     continue
                 }
