@@ -9,11 +9,13 @@ and the crossing number to the decision logic on its east edge. The ports, the
 register map and the ring frame are in the Majuro-ADT interface document, and
 the function in the Majuro-ADT specification.
 
-Figures are those of release-1, the run of release 1.0, unless a table
-names rebuild-1, the earlier signed-off run whose pins, supply straps and
-scan chains release 1.0 keeps. They are collected in the tables marked with
-the run, and each is taken from the final layout unless the table says
-otherwise.
+Figures are those of release-2, the run of release 1.1, unless a table
+names an earlier run. release-2 repeated only the ECO stage of release-1,
+the run of release 1.0, so release 1.1 keeps its pins, supply straps, scan
+chains, placement and clock tree, apart from ten added hold buffers and
+cells moved to another threshold voltage; its wiring was routed again.
+The figures are collected in the tables marked with the run, and each is
+taken from the final layout unless the table says otherwise.
 
 Views
 -----
@@ -203,7 +205,7 @@ straps. The drop figures below assume ideal supplies on all 26 shapes of
 each net over their whole length, so the drop of your grid up to the straps
 adds to them.
 
-.. list-table:: Static drop, release-1
+.. list-table:: Static drop, release-2
    :header-rows: 1
 
    * - Figure
@@ -231,7 +233,7 @@ Clocks
 inside the macro from the ``clk`` and ``ring_clk`` pins. Balance your tree to
 the insertion delays below. The timing models already contain them.
 
-.. list-table:: Clock arrival at the registers, release-1
+.. list-table:: Clock arrival at the registers, release-2
    :header-rows: 1
 
    * - Clock
@@ -241,34 +243,34 @@ the insertion delays below. The timing models already contain them.
      - Skew among the flops (ps)
    * - ``clk``
      - slow
-     - 351.7
-     - 346.3, 377.4, 399.6
-     - 53.3
+     - 352.5
+     - 359.8, 378.3, 400.7
+     - 40.8
    * - ``clk``
      - typical
-     - 263.6
+     - 264.2
      - not reported
      - not reported
    * - ``clk``
      - fast
-     - 212.6
-     - 181.3, 198.0, 212.6
-     - 31.3
+     - 213.1
+     - 187.1, 198.5, 212.3
+     - 25.2
    * - ``ring_clk``
      - slow
-     - 188.7
-     - 106.3, 204.1, 212.3
-     - 106.0
+     - 189.1
+     - 106.1, 204.5, 213.0
+     - 106.8
    * - ``ring_clk``
      - typical
-     - 140.1
+     - 140.4
      - not reported
      - not reported
    * - ``ring_clk``
      - fast
-     - 112.3
-     - 57.2, 104.0, 108.2
-     - 51.1
+     - 112.6
+     - 57.2, 104.2, 108.7
+     - 51.5
 
 The mean arrival comes from sign-off's clocks check. It is taken midway
 between the early and late arrival at the registers, leaving out the clock
@@ -276,8 +278,8 @@ gates and the SRAMs. The flop columns come from ``scripts/clock_report.tcl``
 on the final layout, with late arrivals at the slow corner and early ones at
 the fast corner, over the 7,298 flops on ``clk`` and 189 on ``ring_clk``. The
 typical corner was not in that report. The 188 registers on ``clk`` port paths
-lie within 18.0 ps of the mean at the slow corner, 16.3 ps at the typical and
-14.4 ps at the fast corner, against a limit of 44.55 ps. The early
+lie within 16.1 ps of the mean at the slow corner, 14.8 ps at the typical and
+13.1 ps at the fast corner, against a limit of 44.55 ps. The early
 ``ring_clk`` flops are its ungated registers, the ring request and the reset
 synchronizers, which the tree does not delay to the gated ones.
 
@@ -291,7 +293,7 @@ corner. The table does this for the ``clk`` ports, in ps after the rising
 edge at the ``clk`` pin. The ring and scan ports take 40% of their clock's
 period on each side, from that clock's mean arrival in the same way.
 
-.. list-table:: Port windows at the clk pin, release-1
+.. list-table:: Port windows at the clk pin, release-2
    :header-rows: 1
 
    * - Corner
@@ -300,24 +302,24 @@ period on each side, from that clock's mean arrival in the same way.
      - ``east_*`` valid by
      - ``east_*`` changes no earlier than
    * - slow
-     - 751.7
-     - 351.7
-     - 797.7
-     - 351.7
+     - 752.5
+     - 352.5
+     - 798.5
+     - 352.5
    * - typical
-     - 663.6
-     - 263.6
-     - 709.6
-     - 263.6
+     - 664.2
+     - 264.2
+     - 710.2
+     - 264.2
    * - fast
-     - 612.6
-     - 212.6
-     - 658.6
-     - 212.6
+     - 613.1
+     - 213.1
+     - 659.1
+     - 213.1
 
-The worst hold slack of the macro is +2.8 ps at the fast corner, from the
-``scan_in[4]`` port into a scan input, and every ``west_*`` path has at least
-8 ps (release-1). Keep every input stable until the time in the table.
+The worst hold slack of the macro is +8.4 ps at the fast corner, from the
+register ``u_config/cfg_wdata[61]`` into the SRAM of column 2, so every port
+path has at least that (release-2). Keep every input stable until the time in the table.
 
 The resets are asynchronous and are bounded to one core period (891 ps) from
 their pins into the reset synchronizers. ``scan_en`` and ``scan_mode`` are
@@ -403,7 +405,8 @@ synchronizers so that the internal resets follow the reset pins) and
 (100 MHz) and 40% of the period on each side of the scan ports. While
 ``scan_en`` is 1 every clock gate passes its clock and the SRAMs are neither
 read nor written. ``scripts/scan_shift.sh`` flushed every chain of the final
-netlist at 10 ns and found all 2,048 SRAM words unchanged (rebuild-1 and release-1).
+netlist at 10 ns and found all 2,048 SRAM words unchanged (rebuild-1,
+release-1 and release-2).
 Capture cycles (``scan_en`` = 0 with ``scan_mode`` = 1) have no timing mode
 of their own.
 
@@ -432,11 +435,11 @@ Workload power
 The testbench's three workloads are described in the specification, section
 Workloads. Cell and SRAM power below are from ``scripts/power_workloads.sh``
 at the typical corner with the final parasitics and each workload's own
-activity (release-1). The SRAM figure is the SRAM Liberty view's power, an
+activity (release-2). The SRAM figure is the SRAM Liberty view's power, an
 estimate, since the view is typical-only. Sign-off's IR analysis adds
 3.5 mW for each SRAM on top of it.
 
-.. list-table:: Workload power, release-1
+.. list-table:: Workload power, release-2
    :header-rows: 1
 
    * - Workload
@@ -446,21 +449,21 @@ estimate, since the view is typical-only. Sign-off's IR analysis adds
      - Cells against full
      - Total against full
    * - full
-     - 21.604
+     - 21.603
      - 23.673
-     - 45.276
+     - 45.275
      - 100%
      - 100%
    * - fill
-     - 16.645
+     - 16.643
      - 17.784
-     - 34.429
+     - 34.427
      - 77.0%
      - 76.0%
    * - idle
-     - 3.169
+     - 3.167
      - 1.031
-     - 4.200
+     - 4.198
      - 14.7%
      - 9.3%
 

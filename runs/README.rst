@@ -209,6 +209,38 @@ its own, in the file of the run's name.
      - 0
      - 0
      - 9679.6
+   * - eco-6
+     - trial on release-1's routed database: hold buffers, marked nets destroyed, router's ECO stopped after its first pass
+     - +5.5
+     - 0
+     - +8.0 (before the route)
+     - 0
+     - 3,380
+     - not read
+   * - release-2 (pass 1)
+     - ECO pass ``eco_route`` on release-1's routed database: 10 hold buffers, a new route from the guides
+     - +13.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - not read
+   * - release-2 (pass 2)
+     - ECO pass ``eco``: clock trim (6 swaps) and 7 hold swaps, wiring unchanged
+     - +13.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9680.3
+   * - release-2 (sign-off)
+     - sign-off of pass 2 with --record and with --release, SIGNOFF PASS
+     - +13.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9680.3
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -228,3 +260,7 @@ cts-4 ran on the placement of rebuild-1 in a folder of its own; its table
 row is the last of the trials recorded in its file. release-1 is the release
 run from a clean clone, with the flow's view up to the routed database, and
 eco-5 its ECO stage.
+
+eco-6 and release-2 ran on release-1's routed database, each in a folder of
+its own; release-2's pass 1 is timed on its final report's SPEF, which pass
+2 reads.

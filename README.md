@@ -1,15 +1,19 @@
 # Majuro-ADT
 
-This is **release 1.0** of `majuro_adt`, made from commit c590148. Its run,
-release-1, built every stage from a clean checkout and gives **SIGNOFF PASS**
-with `--release` (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), with every own script passing and the
-hand-off views written and checked. Closed in this release: a clock tree
-balanced below its clock gates, scan chains ordered along it (hold buffers
-from 3,431 to 659), the reconciled power figures, proofs for the three
-surviving mutants, the timing exceptions listed in the specification, the
-hand-off views with their own check, and the integration notes. Open: the
-`clk` skew is 53.3 ps at the slow corner against the 44.55 ps aimed for, and
-the ECO stage's hold-buffer path has never routed clean (see Open items).
+This is **release 1.1** of `majuro_adt`, laid out at commit e27b6cb. Its
+run, release-2, repeated the ECO stage on release-1's routed database in a
+clean clone and gives **SIGNOFF PASS** with `--release` (29 checks passed;
+frozen, antenna, rebuilt, levels and faults not applicable), with every own
+script passing and the hand-off views written and checked. New in 1.1: the
+ECO stage adds hold buffers and routes them clean, and trims the clock tree
+by threshold-voltage swaps on the routed database, so that the `clk` skew at
+the slow corner is 40.8 ps (53.3 ps in release 1.0, aimed for: at most
+44.55 ps) and the worst hold slack at sign-off is +8.4 ps (+2.8 ps), over
+the flow's 8 ps margin. Release 1.0 closed the balanced clock tree below the
+clock gates, scan chains ordered along it (hold buffers from 3,431 to 659),
+the reconciled power figures, proofs for the three surviving mutants, the
+timing exceptions listed in the specification, the hand-off views with
+their own check, and the integration notes.
 
 Majuro-ADT is the anomaly-detection autoencoder trigger engine of a Level-1
 global trigger ASIC. Every LHC crossing it takes the 16 objects of the object
@@ -21,40 +25,43 @@ The integration notes (`doc/integration.rst`) tell a chip team how to use it.
 
 ![Layout of majuro_adt](runs/layout.png)
 
-release-1 ran in a clean clone with `build/` an empty folder: `make
-flow-all` at commit 5ecc891 up to the routed database, then the ECO stage
-at 5d860f5, whose script had to change when the routed database showed two
-setup and eight slew misses (`runs/eco-5.rst`), then `make signoff-run` with
-`--record`, `signoff run --release`, `make measure` and `make handoff` at
-c590148. Between 5ecc891 and c590148 the flow's inputs ahead of the ECO
-stage did not change (`flow/config.mk`, the hooks, the constraints, the RTL
-and its file list); the record is `runs/release-1.rst`. The RTL is frozen at
-commit e6fb1b8. The die is 234.792 x 119.88 um (28,147 um2, goal at most
-28,200) with a core of 229.392 x 114.48 um (26,261 um2).
+release-1 ran in a clean clone with `build/` an empty folder, `make
+flow-all` at commit 5ecc891 up to the routed database (`runs/release-1.rst`).
+release-2 copied its routed database into a new clean clone and ran the ECO
+stage of `make flow-eco` there: pass 1 at 86f913f, pass 2 at e27b6cb, then
+`make signoff-run` with `--record`, `signoff run --release`, `make measure`
+and `make handoff` at e27b6cb (`runs/release-2.rst`). Between 5ecc891 and
+e27b6cb the flow's inputs ahead of the ECO stage did not change
+(`flow/config.mk`, the hooks, the constraints, the RTL and its file list).
+After release-2 the clock trim was changed once more, to leave SLVT twins
+out; release-2's trim had taken none, so its result stands as the changed
+script would give it, which was not run again. The RTL is frozen at commit e6fb1b8. The die is 234.792 x 119.88 um
+(28,147 um2, goal at most 28,200) with a core of 229.392 x 114.48 um
+(26,261 um2).
 
 ## Targets and results
 
-Every figure is from release-1: `signoff` figures from its sign-off runs,
+Every figure is from release-2: `signoff` figures from its sign-off runs,
 the rest from the own scripts on its final layout.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +5.5 ps worst setup slack, into a clock-gate enable; TNS 0 | `signoff` slack |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | +2.8 ps, from the `scan_in[4]` port into a scan input; +8.0 ps between registers | `signoff` slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +13.7 ps worst setup slack; TNS 0 | `signoff` slack |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | +8.4 ps, from `u_config/cfg_wdata[61]` into the SRAM of column 2; at least 8 ps at every corner and in both modes | `signoff` slack |
 | Throughput | one score every 28 cycles | 28 cycles per score | `signoff` bench, `+test=workload` |
 | Latency, first beat to algorithm bits | at most 84 cycles, equal for every event | 69 cycles, spread 0 | `signoff` bench, `+test=workload` |
-| Cells | about 50,000; ceiling 100,000 | 71,373 at synthesis, 72,552 placed and routed (no tap or fill) | `scripts/cell_shares.tcl` |
-| Utilization | 54% at the start | 58.3% final (cells with taps and SRAMs) | `scripts/utilization.tcl` |
+| Cells | about 50,000; ceiling 100,000 | 71,373 at synthesis, 72,562 placed and routed (no tap or fill) | `scripts/cell_shares.tcl` |
+| Utilization | 54% at the start | 58.6% final (cells with taps and SRAMs) | `scripts/utilization.tcl` |
 | Die area (goal at RTL freeze) | at most 28,200 um2 | 28,147 um2 | `signoff` goals |
 | Outline | about 2:1, long side east-west | 2.00:1 (core) | `scripts/check_floorplan.tcl` |
 | Signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals end on M7; M8 ring and M9 straps | `signoff` routing |
 | SLVT share | at most 35% of cells | 32.8% synthesized, 27.5% final; no SLVT flop or clock buffer | `scripts/cell_shares.tcl` |
 | Gated flops | at least 90% | 98.7% synthesized, 98.8% final | `scripts/cell_shares.tcl` |
-| Idle power against full load | at most 15% | 14.7% (3.169 of 21.604 mW cell power) | `scripts/power_workloads.sh` |
-| Fill-pattern power against full load | at most 80% | 77.0% (16.645 of 21.604 mW) | `scripts/power_workloads.sh` |
+| Idle power against full load | at most 15% | 14.7% (3.167 of 21.603 mW cell power) | `scripts/power_workloads.sh` |
+| Fill-pattern power against full load | at most 80% | 77.0% (16.643 of 21.603 mW) | `scripts/power_workloads.sh` |
 | Static IR drop per rail, 3.5 mW per SRAM | at most 3% | 1.20% on VSS (8.4 mV), 0.93% on VDD, at 73.3 mW in all, fed at the M9 pins | `signoff` ir |
-| `clk` tree at SS (aimed for: skew at most 44.55 ps) | (own measurement) | insertion 377.4 ps mean, skew 53.3 ps (31.3 ps at FF); SRAM clocks 38.5 to 61.1 ps ahead of their weight registers; 2,079 tree cells; 659 hold buffers, none on SRAM inputs | `scripts/clock_report.tcl` |
-| Clock tree at sign-off | pin slew at most 60 ps, port register skew at most 44.55 ps | 42.6 ps, 18.0 ps | `signoff` clocks |
+| `clk` tree at SS (aimed for: skew at most 44.55 ps) | (own measurement) | insertion 378.3 ps mean, skew 40.8 ps (25.2 ps at FF); SRAM clocks 38.0 to 62.0 ps ahead of their weight registers; 2,079 tree cells; 669 hold buffers, none on SRAM inputs | `scripts/clock_report.tcl` |
+| Clock tree at sign-off | pin slew at most 60 ps, port register skew at most 44.55 ps | 41.1 ps, 16.1 ps | `signoff` clocks |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the other three proved harmless (`make proofs`, `runs/mutants-1.rst`) | `signoff` mutants |
 | Scan | 16 chains, SRAMs untouched in shift | 16 chains (15 x 486 or 487 on `clk`, 187 on `ring_clk`) flushed; 2,048 SRAM words unchanged | `scripts/scan_shift.sh` |
@@ -70,9 +77,9 @@ for each SRAM on top of its view's own power (`runs/power-1.rst`).
 
 | Workload | Cells (mW) | Against full | SRAMs, estimate (mW) | Total (mW) |
 |---|---|---|---|---|
-| full | 21.604 | 100% | 23.673 | 45.276 |
-| fill | 16.645 | 77.0% | 17.784 | 34.429 |
-| idle | 3.169 | 14.7% | 1.031 | 4.200 |
+| full | 21.603 | 100% | 23.673 | 45.275 |
+| fill | 16.643 | 77.0% | 17.784 | 34.427 |
+| idle | 3.167 | 14.7% | 1.031 | 4.198 |
 
 ## Using the repository
 
@@ -85,16 +92,18 @@ testbench (design, bench, coverage and mutants), the four-state reset
 simulation, the flow through global placement with its constraint and
 floorplan checks, the gated-flop and SLVT shares of the synthesized netlist,
 and `signoff run --early` on the placed database. It takes about 20 minutes.
-`make signoff` takes about three hours on eight threads. In release-1 the flow
-took 2 hours 5 minutes to the routed database, 1 hour 44 minutes of it in
-detailed routing at a 25.8 GB peak, and sign-off about 45 minutes.
+`make signoff` takes about four and a half hours on eight threads. In
+release-1 the flow took 2 hours 5 minutes to the routed database, 1 hour 44
+minutes of it in detailed routing at a 25.8 GB peak. In release-2 the ECO
+stage took 1 hour 38 minutes, 1 hour 16 minutes of it in routing the design
+again (29.8 GB), and sign-off 30 minutes.
 
 | Target | What it does |
 |---|---|
 | `make bench` | `signoff` design and bench checks |
 | `make function` | design, bench, coverage and mutants |
 | `make flow-place` | ORFS from synthesis to detailed placement |
-| `make flow-all` | every stage to the final, ECO'd GDS |
+| `make flow-all` | every stage to the final GDS, through the two ECO passes |
 | `make signoff` | a clean rebuild of every stage, then `signoff` and the own measurements |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner in `build/handoff`, then their check |
 | `make proofs` | SBY proofs for the three mutants that no testbench run catches, and two controls that must fail |
@@ -154,30 +163,17 @@ and needs no script of its own.
 ## Open items
 
 Signed off means SIGNOFF PASS from `signoff` and every own script passing.
-release-1 is signed off in that sense, `--release` included. Still open:
+release-2 is signed off in that sense, `--release` included. Still open:
 
-- **`clk` skew**: 53.3 ps at the slow corner against the 44.55 ps (5% of the
-  period) aimed for, down from 98.0 ps. The branches below the clock gates
-  are balanced on placement parasitics, where the tree read 39.3 ps, and
-  routing moved them apart again. Balancing on the global route's parasitics
-  would be the next attempt (`runs/cts-4.rst`, `runs/release-1.rst`). The
-  `ring_clk` flops outside its two clock gates now come about 100 ps ahead
-  of the gated ones, since the tree builder no longer delays them; at 20 ns
-  this costs nothing at sign-off.
-- **ECO hold-buffer path**: it has never routed clean. On two routed
-  databases the router's ECO left about 1,800 M1 and M2 spacing markers that
-  its passes did not remove, and both runs were stopped (`runs/eco-5.rst`).
-  The ECO stage now mends setup, slew and hold by threshold-voltage swaps,
-  which keep the wiring.
-- **Hold margin**: the worst hold slack at sign-off is +2.8 ps at FF, on the
-  path from the `scan_in[4]` port into the scan input of
-  `u_config/gen_norm[33].offset[3]`, under the flow's 8 ps margin. The ECO's
-  threshold-voltage swaps found no cell on it that they could slow, and only
-  a hold buffer and a new route would raise it, which the router's ECO does
-  not finish. The `west_data` paths that set the figure before now clear the
-  margin, because the flow gives them 10 ps more hold in its own view.
 - **DRC sample**: each sign-off run checks a sample of the die's windows with
-  the kit's deck (58 of 288; 23,250 markers in 20 rules that stock blocks also break are not judged).
+  the kit's deck (58 of 288; 23,186 markers in 20 rules that stock blocks also break are not judged).
+- **The router's ECO on kept wires**: read back from the database, a route
+  that the router finished clean shows it about 800 markers, and its ECO on
+  the kept wires left 1,800 to 3,400 that its passes did not clear, also
+  with every marked net's wires destroyed (`runs/eco-5.rst`,
+  `runs/eco-6.rst`). The cause was not found. The ECO stage therefore routes
+  the whole design again from its guides whenever it adds a cell, which
+  costs about 1 hour 20 minutes.
 
 Weaknesses that stay listed:
 
@@ -209,3 +205,13 @@ Weaknesses that stay listed:
 - The scan enable's slew into eight clock gates came out 0.9 ps over the
   Liberty limit after routing, and the ECO stage mended it by a swap. The
   flow repairs slew without a margin.
+- The `clk` skew is met by the ECO's trim on the routed database (40.8 ps),
+  not by the tree: the branches balanced on placement estimates still spread
+  to about 54 ps once routed. The trim stopped 0.8 ps short of its own 40 ps
+  aim, and sign-off's extraction of the skew among the flops was not read
+  (its `clock_skew_ns` figure, 97.8 ps, spans pins that its help does not
+  name).
+- The ECO's candidate filter is written out three times in
+  `flow/scripts/eco.tcl` (setup, slew and hold swaps), and it reads the SPEF
+  again after the speed-up swaps even when none was made.
+- Idle power is 14.7% of full load against the 15% limit.
