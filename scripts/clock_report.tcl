@@ -6,21 +6,19 @@ proc fail {message} {
     exit 1
 }
 
+source scripts/util_clock.tcl
+
 # Return {clock arrival} of the rising edge at a pin, in ps, at one corner
 # The arrival is the late one at the slow corner and the early one at the
 # fast corner. A clock that is not propagated gives no figure.
 proc rise_arrival {pin corner side} {
-    set vertex [lindex [$pin vertices] 0]
     set found {}
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock] \
-                && $path_corner eq $corner} {
-            lappend found [list $clock [expr {[$path arrival] * 1e12}]]
+    foreach entry [clock_arrivals $pin $corner $side] {
+        lassign $entry clock arrival propagated
+        if {$propagated} {
+            lappend found [list $clock $arrival]
         }
     }
-    $paths finish
     if {[llength $found] != 1} {
         return {}
     }
@@ -173,50 +171,8 @@ if {$missing} {
 # Find the registers on port paths of the core clock
 # Walk the netlist from the west and scan inputs forward, and from the east
 # and scan outputs backward, through logic up to the first flops.
-proc port_registers {patterns direction} {
-    global block
-    set found [dict create]
-    set pending {}
-    foreach bterm [$block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-                lappend pending [$bterm getNet]
-            }
-        }
-    }
-    set seen [dict create]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            set wanted [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-            if {!$wanted} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [string match ICG* [$master getName]]} {
-                continue
-            }
-            if {[$master isSequential]} {
-                dict set found [$inst getName] $inst
-                continue
-            }
-            foreach other [$inst getITerms] {
-                set next [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
-                if {$next && [$other getNet] ne "NULL"} {
-                    lappend pending [$other getNet]
-                }
-            }
-        }
-    }
-    return [dict values $found]
-}
 set port_registers [dict create]
-foreach inst [concat [port_registers {west_* scan_in*} forward] [port_registers {east_* scan_out*} backward]] {
+foreach inst [concat [port_flops {west_* scan_in*} forward] [port_flops {east_* scan_out*} backward]] {
     set pin [get_pins -quiet "[string map {\\ ""} [$inst getName]]/CLK"]
     if {[llength $pin]} {
         dict set port_registers [get_full_name $pin] $pin
@@ -291,30 +247,9 @@ puts "clock_report: $tree clock tree buffers and loads, $hold hold buffers"
 # Classify the hold buffers by the endpoint of their chain
 # A scan path counts by where its two flops' clock paths part: on one leaf
 # net, below one clock gate, or higher up the tree.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
 proc gate_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            return [$driver getName]
-        } elseif {![string match BUF* $master]} {
-            return ""
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
+    set gate [gate_above [[$inst findITerm CLK] getNet]]
+    return [expr {$gate eq "NULL" ? "" : [$gate getName]}]
 }
 set classes [dict create]
 foreach class {"SRAM input" "output port" "flop data" "scan, same leaf" "scan, same gate" \

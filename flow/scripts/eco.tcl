@@ -79,6 +79,20 @@ proc drives_clock {db_inst} {
     return 0
 }
 
+# Tell whether the ECO may swap a cell: not an SRAM, not a cell that drives
+# a clock net (the tree's buffers, the clock gates), and for a speed-up not a
+# flop either, so that no flop becomes SLVT
+proc swap_candidate {db_inst speed_up} {
+    if {$db_inst eq "NULL" || [$db_inst isBlock] || [drives_clock $db_inst]} {
+        return 0
+    }
+    if {$speed_up && ([[$db_inst getMaster] isSequential] ||
+                      [string match ICG* [[$db_inst getMaster] getName]])} {
+        return 0
+    }
+    return 1
+}
+
 # Return the worst setup slack on a cell's pins, leaving out its clock pin
 proc cell_setup_slack {inst} {
     set worst 1e30
@@ -116,8 +130,7 @@ proc hold_vt_swap {margin setup_guard} {
                 if {$inst eq "NULL" || ![$pin is_driver]} {
                     continue
                 }
-                set db_inst [sta::sta_to_db_inst $inst]
-                if {$db_inst eq "NULL" || [$db_inst isBlock] || [drives_clock $db_inst]} {
+                if {![swap_candidate [sta::sta_to_db_inst $inst] 0]} {
                     continue
                 }
                 lappend cells $inst
@@ -189,8 +202,7 @@ proc slew_drivers {} {
         set net [[sta::sta_to_db_pin $pin] getNet]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && ![drives_clock $inst] && ![[$inst getMaster] isSequential] &&
-                ![string match ICG* [[$inst getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && [swap_candidate $inst 1]} {
                 dict set drivers [$inst getName] $inst
             }
         }
@@ -213,10 +225,7 @@ proc setup_vt_swap {} {
                 if {$inst eq "NULL" || ![$pin is_driver]} {
                     continue
                 }
-                set db_inst [sta::sta_to_db_inst $inst]
-                if {$db_inst eq "NULL" || [$db_inst isBlock] || [drives_clock $db_inst] ||
-                    [[$db_inst getMaster] isSequential] ||
-                    [string match ICG* [[$db_inst getMaster] getName]]} {
+                if {![swap_candidate [sta::sta_to_db_inst $inst] 1]} {
                     continue
                 }
                 dict set cells [get_full_name $inst] $inst
@@ -297,8 +306,10 @@ for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr rou
     }
     sta::delays_invalid
 }
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $source/6_final.spef
+if {$clock_swaps + $setup_swaps + $slew_swaps > 0} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $source/6_final.spef
+    }
 }
 eco_figures "after the speed-up swaps ($setup_swaps for setup, $slew_swaps for slew)"
 
@@ -311,8 +322,10 @@ if {!$setup_failing && !$design_failing && [worst_slack -min] < $hold_margin} {
     set swapped [hold_vt_swap $hold_margin $setup_guard]
     # Time the swapped design again in full on the routed parasitics, which
     # a swap leaves valid since no net changes
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $source/6_final.spef
+    if {$swapped > 0} {
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $source/6_final.spef
+        }
     }
     eco_figures "after the swaps"
     if {$swapped > 0 && [worst_slack -max] < min($setup_guard, $setup_before)} {

@@ -11,52 +11,18 @@
 # extracted parasitics stay valid. Sourced by eco.tcl, which has read the
 # design, its parasitics and the constraints. Needs vt_twins from eco.tcl.
 
+source scripts/util_clock.tcl
+
 # Return the late rising arrival (ps) of the clock clk at a pin, at the
 # first corner of CORNERS, or {} if the pin has none
 proc clk_arrival {pin} {
-    set corner [lindex $::env(CORNERS) 0]
-    set vertex [lindex [$pin vertices] 0]
-    set found {}
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]
-                && $path_corner eq $corner && $clock eq "clk"} {
-            lappend found [expr {[$path arrival] * 1e12}]
+    foreach entry [clock_arrivals $pin [lindex $::env(CORNERS) 0] max] {
+        lassign $entry clock arrival propagated
+        if {$propagated && $clock eq "clk"} {
+            return $arrival
         }
     }
-    $paths finish
-    return [lindex $found 0]
-}
-
-# Return the tree cells above a clock pin, nearest first: the buffers and
-# clock gates up to the first driver that is neither
-proc clock_cells_above {iterm} {
-    set cells {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-                break
-            }
-        }
-        if {$driver eq "NULL"} {
-            break
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match BUF* $master]} {
-            set input A
-        } elseif {[string match ICG* $master]} {
-            set input CLK
-        } else {
-            break
-        }
-        lappend cells $driver
-        set net [[$driver findITerm $input] getNet]
-    }
-    return $cells
+    return {}
 }
 
 # Return {low high low_pin high_pin arrivals} of the clk arrivals at the
@@ -108,7 +74,7 @@ proc clock_vt_balance {target setup_floor hold_floor} {
     worst_slack -max
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        set cells [clock_cells_above $iterm]
+        set cells [clock_cells_above [$iterm getNet]]
         if {[[[$iterm getInst] getMaster] isBlock]} {
             foreach cell $cells {
                 dict set held [$cell getName] 1

@@ -1,18 +1,11 @@
 # After the clock tree
 
+source scripts/util_clock.tcl
+
 # Return {clock arrival} of the rising edge at a clock pin in ps, late or
-# early, at one corner
+# early, at one corner: the latest late or the earliest early of its clocks
 proc rise_arrival_clock {pin corner side} {
-    set vertex [lindex [$pin vertices] 0]
-    set found {}
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> path_corner clock] && $path_corner eq $corner} {
-            lappend found [list $clock [expr {[$path arrival] * 1e12}]]
-        }
-    }
-    $paths finish
+    set found [lmap entry [clock_arrivals $pin $corner $side] {lrange $entry 0 1}]
     return [lindex [lsort -real -decreasing -index 1 $found] [expr {$side eq "max" ? 0 : "end"}]]
 }
 
@@ -32,78 +25,6 @@ proc mean_arrival {pins corner side} {
         set sum [expr {$sum + [rise_arrival $pin $corner $side]}]
     }
     return [expr {$sum / [llength $pins]}]
-}
-
-# Return the instance that drives a net, or NULL
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-# Return the flops that a port reaches through logic, forward from inputs
-# or backward from outputs
-proc port_flops {patterns direction} {
-    set block [ord::get_db_block]
-    set found [dict create]
-    set pending {}
-    foreach bterm [$block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-                lappend pending [$bterm getNet]
-            }
-        }
-    }
-    set seen [dict create]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {!($direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [string match ICG* [$master getName]]} {
-                continue
-            }
-            if {[$master isSequential]} {
-                dict set found [$inst getName] $inst
-                continue
-            }
-            foreach other [$inst getITerms] {
-                if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) \
-                        && [$other getNet] ne "NULL"} {
-                    lappend pending [$other getNet]
-                }
-            }
-        }
-    }
-    return [dict values $found]
-}
-
-# Return the clock gate above a clock net, through tree buffers, or NULL
-proc gate_above {net} {
-    while {$net ne "NULL"} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            return NULL
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            return $driver
-        } elseif {![string match BUF* $master]} {
-            return NULL
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return NULL
 }
 
 # Return the SRAM's offset from its registers, late at slow plus early at fast
