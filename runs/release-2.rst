@@ -26,19 +26,28 @@ and nothing else. Eight threads for the flow.
    * - ``make signoff-run SIGNOFF_FLAGS="--record -j 6"`` and
        ``signoff run signoff/majuro_adt.toml --release -j 6``, side by side
      - e27b6cb
-     - 30 min
+     - 29 min
    * - ``make measure``, ``make handoff``
      - e27b6cb
-     - 13 min, 9 min
+     - 9 min, 9 min
 
 The two passes are the recipe of ``make flow-eco``, written out in a script
 because ``make`` would have run the copied stages again. Between 86f913f and
 e27b6cb only the clock trim changed (its setup floor), which pass 1 does not
-call. After the run, the trim was changed once more so that it never takes
-an SLVT twin (``scripts/cell_shares.tcl`` fails a clock cell in SLVT). Its
-six swaps in pass 2 all went to RVT, and a try that does not stand is
-undone, so the change leaves this run's result as it is; it was not run
-again.
+call. After the run, the trim was changed so that it never takes an SLVT twin
+(``scripts/cell_shares.tcl`` fails a clock cell in SLVT; its six swaps here
+all went to RVT), and the clock procedures of ``post_cts.tcl``,
+``eco_clock.tcl`` and ``scripts/clock_report.tcl`` moved to
+``scripts/util_clock.tcl``, with one swap filter in ``eco.tcl`` (752cfab).
+Both were run again at 752cfab against this run:
+
+- the clock tree stage, on release-1's placement (``3_place.odb``): the
+  same log but for the times, and the same database (sha1
+  ``7a47070544608ff9151d`` in both logs);
+- ECO pass 2, on this run's pass-1 results: the same ``ECO`` lines, and a
+  ``6_1_fill.odb`` and ``6_1_fill.sdc`` identical to this run's (sha1
+  ``318f009e4d50953c117e68690506d2eb72832f8a`` and ``1b80b8b8...``);
+- ``scripts/clock_report.tcl`` on the final layout: the same report.
 
 ::
 

@@ -33,9 +33,11 @@ stage of `make flow-eco` there: pass 1 at 86f913f, pass 2 at e27b6cb, then
 and `make handoff` at e27b6cb (`runs/release-2.rst`). Between 5ecc891 and
 e27b6cb the flow's inputs ahead of the ECO stage did not change
 (`flow/config.mk`, the hooks, the constraints, the RTL and its file list).
-After release-2 the clock trim was changed once more, to leave SLVT twins
-out; release-2's trim had taken none, so its result stands as the changed
-script would give it, which was not run again. The RTL is frozen at commit e6fb1b8. The die is 234.792 x 119.88 um
+After release-2 the clock trim was changed to leave SLVT twins out (it
+had taken none), and the clock procedures of the hooks and scripts were
+shared (752cfab). Run again at 752cfab, the clock tree stage on release-1's
+placement and ECO pass 2 on release-2's pass-1 results wrote the same
+databases, byte for byte. The RTL is frozen at commit e6fb1b8. The die is 234.792 x 119.88 um
 (28,147 um2, goal at most 28,200) with a core of 229.392 x 114.48 um
 (26,261 um2).
 
@@ -96,7 +98,7 @@ and `signoff run --early` on the placed database. It takes about 20 minutes.
 release-1 the flow took 2 hours 5 minutes to the routed database, 1 hour 44
 minutes of it in detailed routing at a 25.8 GB peak. In release-2 the ECO
 stage took 1 hour 38 minutes, 1 hour 16 minutes of it in routing the design
-again (29.8 GB), and sign-off 30 minutes.
+again (29.8 GB), and sign-off 29 minutes.
 
 | Target | What it does |
 |---|---|
@@ -196,9 +198,6 @@ Weaknesses that stay listed:
   M8 straps over the rows blocked the via stacks from M9 to the rails.
 - The design has 72,552 cells against the plan's estimate of about 50,000;
   eight columns are still the nearest choice (runs/synth-1.rst).
-- `flow/scripts/post_cts.tcl` and `scripts/clock_report.tcl` each carry their
-  own procedures for clock arrival, net drivers and port registers, which
-  `duplicates` reports; the flow script was left as the release ran it.
 - The proof wrappers in `tests/formal/` repeat the port lists of the RTL
   modules they wrap, because the solver's free inputs must be ports of its
   top, and `duplicates` reports them.
@@ -211,7 +210,4 @@ Weaknesses that stay listed:
   aim, and sign-off's extraction of the skew among the flops was not read
   (its `clock_skew_ns` figure, 97.8 ps, spans pins that its help does not
   name).
-- The ECO's candidate filter is written out three times in
-  `flow/scripts/eco.tcl` (setup, slew and hold swaps), and it reads the SPEF
-  again after the speed-up swaps even when none was made.
 - Idle power is 14.7% of full load against the 15% limit.
