@@ -37,9 +37,9 @@ After release-2 the clock trim was changed to leave SLVT twins out (it
 had taken none), and the clock procedures of the hooks and scripts were
 shared (752cfab). Run again at 752cfab, the clock tree stage on release-1's
 placement and ECO pass 2 on release-2's pass-1 results wrote the same
-databases, byte for byte. The RTL is frozen at commit e6fb1b8. The die is 234.792 x 119.88 um
-(28,147 um2, goal at most 28,200) with a core of 229.392 x 114.48 um
-(26,261 um2).
+databases, byte for byte. The RTL is frozen at commit e6fb1b8. The die is
+234.792 x 119.88 um (28,147 um2, goal at most 28,200) with a core of
+229.392 x 114.48 um (26,261 um2).
 
 ## Targets and results
 
@@ -209,5 +209,7 @@ Weaknesses that stay listed:
   to about 54 ps once routed. The trim stopped 0.8 ps short of its own 40 ps
   aim, and sign-off's extraction of the skew among the flops was not read
   (its `clock_skew_ns` figure, 97.8 ps, spans pins that its help does not
-  name).
+  name). The `ring_clk` flops outside its two clock gates come about 100 ps
+  ahead of the gated ones, since the tree builder no longer delays them; at
+  20 ns this costs nothing at sign-off.
 - Idle power is 14.7% of full load against the 15% limit.
