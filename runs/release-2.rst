@@ -101,6 +101,14 @@ came out like the flow's own (21,142 markers after the first pass against
 branches at the two ends as on release-1's, and stopped at 40.8 ps, short
 of its 40 ps aim, when no further swap narrowed the spread.
 
+Pass 1's own figures after the route (setup 5.5 ps, hold 8.0 ps) do not
+agree with the final report's extraction of the same wiring, which pass 2
+reads (setup 13.6 ps, hold 7.4 ps), and sign-off agrees with the latter.
+The setup figure is the one from before the route to the tenth of a
+picosecond, so the in-session extraction probably did not reach both
+timing corners; this was not traced further, and the final report's
+figures are the ones used here.
+
 Clock tree
 ----------
 

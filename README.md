@@ -213,3 +213,7 @@ Weaknesses that stay listed:
   ahead of the gated ones, since the tree builder no longer delays them; at
   20 ns this costs nothing at sign-off.
 - Idle power is 14.7% of full load against the 15% limit.
+- The ECO's own timing figures after its route do not match the final
+  report's extraction of the same wiring (setup 5.5 against 13.6 ps in
+  release-2); the stage's decisions after a route are taken on the final
+  report's SPEF in the next pass, and the mismatch was not traced.
