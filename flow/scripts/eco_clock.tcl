@@ -64,8 +64,6 @@ proc clk_spread {pins} {
 # so that each SRAM keeps its clock ahead of its column's weight registers.
 # Returns the number of swaps that stood.
 proc clock_vt_balance {target setup_floor hold_floor} {
-    set block [ord::get_db_block]
-
     # Find the clk flops, and the tree cells above each
     set flops {}
     set above [dict create]
