@@ -5,7 +5,11 @@ The plan was reviewed before any design work by readers who had no part in it
 and worked concrete cases through it. Rows R1 to R13 are the first round. Rows
 R14 to R18 come from a second reading of the plan and the requirements, made
 after the specification was written; each was checked against the
-specification and the design and is covered by the test named. The covering
+specification and the design and is covered by the test named. Rows R19 to
+R26 come from a reading of the unit clock gates of release 1.2 (the
+specification's Clocking section), given only the requirements and the
+changed specification, before their RTL was written. Each was settled in the
+specification first. The covering
 test is a run of the testbench (``+test=NAME``) unless a flow run or script is
 named.
 
@@ -150,3 +154,76 @@ named.
      - At a marker the value that the counter would have taken is compared
        with the offset; the offset is always loaded.
      - ``errors`` (orbit markers with offsets 0 and 100, a real slip)
+   * - R19
+     - The flow hung each SRAM gate on the tree before the delay buffers went
+       in. Buffers below the weight registers' leaf gates then moved the
+       registers later, so the SRAM clock's lead over them grew by the pad,
+       unseen by the step that chose the net, and came out of the setup of
+       every path into the SRAM.
+     - serious
+     - The SRAM gates are hung after the balancing, on the net that brings
+       the SRAM clock nearest to the mean of its weight registers without
+       passing it, at both corners. The SRAM gates carry no flops and take
+       no delay buffers.
+     - ``scripts/clock_report.tcl`` (fails on an SRAM clock later than its
+       weight registers), clock tree run record, sign-off setup into the
+       SRAMs
+   * - R20
+     - The hang rule allowed two nets above the weight registers' net, which
+       can lie on the root tree, so an SRAM gate could hang above its
+       column's unit gate and keep the column's SRAM clock running in idle.
+     - minor
+     - The walk up the tree stops at the column's unit gate.
+     - ``scripts/clock_report.tcl`` (fails on an SRAM gate outside its
+       column's unit gate)
+   * - R21
+     - A unit gate sees its clock earlier than its flops by the unit's tree,
+       and the leaf gates on the root net lose the same lead, but the
+       enables' setup budget and the new insertion delay were not derived.
+     - minor
+     - The budget is derived in the specification (some 650 ps for a unit
+       gate at the slow corner), and the integration notes take the new
+       insertion delay.
+     - clock gating checks at the clock tree stage and at sign-off, clock
+       tree run record
+   * - R22
+     - A unit-gate enable stuck at 1 changes no output, and a missing term
+       shows only when the issues around it are invalid, so no testbench run
+       or mutant kills either.
+     - minor
+     - A formal proof that every leaf enable and every change of a valid bit
+       below a unit gate implies its enable, with a control that drops one
+       term, and a count of the edges at each unit gate's output in the idle
+       window, which must be zero.
+     - ``make proofs`` (``unit_gates``), ``scripts/power_workloads.sh``
+   * - R23
+     - With ``scan_mode`` = 1 the core-reset term of a unit enable comes from
+       the ``rst_n`` port, so in shift mode the nine unit-gate enables join
+       the reset exceptions, and the recorded excepted-endpoint counts no
+       longer hold.
+     - minor
+     - The specification says so, and the counts are taken again from the
+       release 1.2 layout.
+     - sign-off's timing report of release 1.2 (excepted endpoints)
+   * - R24
+     - The power argument gave no expected result and named no run that
+       measures it.
+     - minor
+     - The specification gives the estimate (idle about 6% of full load) and
+       the runs that measure it.
+     - ``scripts/power_workloads.sh`` at the clock tree stage and on the
+       final layout
+   * - R25
+     - The six valid bits were named in a way that did not match the stages
+       of the pipeline table, which would hide a missing term.
+     - editorial
+     - A table names each valid bit with its cycle and the load it enables.
+     - specification, Clocking
+   * - R26
+     - The clock tree text did not say where the valid bits on a unit gate's
+       net take their delay, or what the slew limit is. A delay buffer on a
+       unit gate's output would delay every branch below it.
+     - editorial
+     - Flops without a leaf gate above them take delay on their leaf net,
+       never on a unit gate's output, and the slew limit (60 ps) is stated.
+     - clock tree run record (``clk`` skew), sign-off clocks check

@@ -471,6 +471,183 @@ pT = 1 + ((a x b) >> 2) with *a* and *b* uniform in 0 to 63, so the spectrum
 falls steeply, eta uniform in -200 to 200 and phi uniform in 0 to 255. Absent
 slots are all zero. An empty crossing sends no beats.
 
+Clocking
+--------
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is the kit's integrated clock gate (a latch and an AND, the
+``adt_clock_gate`` wrapper) with its test enable on ``scan_en``. Its enable is
+sampled while its clock is low, so an enable that comes from registers of the
+same clock one cycle earlier opens the gate for exactly the next rising edge.
+
+``clk`` is gated in two levels.
+
+* **Leaf gates** clock register banks. Each is enabled in the cycle before the
+  edge that loads its bank: the enable pipeline of each column (Zero operands
+  and empty crossings), the SRAM gate of each column (an array read or a
+  configuration access of that SRAM), the configuration banks (a command that
+  writes them, or the core reset), and the capture, normalizer, activation,
+  sequencer and score banks.
+* **Unit gates** sit above leaf gates and stop the tree of a whole unit while
+  that unit has nothing to do: one gate per column and one for the
+  configuration registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Unit gate
+     - Enable
+     - Below it
+   * - column *j* (``gen_column[j].u_gate_column``)
+     - core reset, ``issue_valid``, ``cfg_ce[j]``, and the column's six valid
+       bits
+     - the column's 25 leaf gates, its SRAM gate and its six valid bits; so
+       every register of ``adt_column`` and the SRAM of column *j*
+   * - configuration (``u_config.u_gate_config``)
+     - core reset, the synchronized request, and the four command steps
+       (decode, access, settle, readback)
+     - the 119 leaf gates of ``adt_config``, and with them its command, table,
+       parameter, SRAM-access and result registers
+
+The six valid bits follow an issue of cycle *t* down the column, one stage a
+cycle, as in the table under Pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Valid bit
+     - High in cycle
+     - Enables the load of
+   * - ``fetch_valid``
+     - *t* + 1
+     - weight and activation copy registers
+   * - ``multiply_valid``
+     - *t* + 2
+     - products
+   * - ``tree_valid``
+     - *t* + 3
+     - chunk sum, and the bias on the last chunk
+   * - ``accumulate_valid``
+     - *t* + 4
+     - accumulator, and the requantizer's offset and shift on the last chunk
+   * - ``requant_finish``
+     - *t* + 5
+     - requantizer stage 1
+   * - ``result_write``
+     - *t* + 6
+     - the write of requantizer stage 2 into H1, H2 or the latent register
+
+A unit gate's enable is the OR of every leaf enable below it and of every
+register directly below it whose next value can differ from its present one.
+Each term is a register output, so the unit gate and the leaf gates below it
+see their enables in the same cycle, and a unit gate never holds back an edge
+that a leaf gate or a valid bit needs. For the column this is direct: each
+leaf enable is a product of ``issue_valid`` or one of the six valid bits, the
+SRAM gate's is ``issue_valid`` or ``cfg_ce[j]``, and each valid bit loads the
+one before it, so with all terms low every register below the gate would keep
+its value anyway. For the configuration registers, every leaf enable is the
+core reset, the command start (which needs the synchronized request) or one
+of the four steps. The core reset is in both enables so that a reset reaches
+the valid bits and the reset values of the configuration banks on its first
+edge. With ``scan_mode`` = 1 the core reset follows the ``rst_n`` port
+(Resets), so in shift mode the nine unit-gate enables are endpoints of the
+reset exceptions too.
+
+Registers left on the free tree, with the reason:
+
+* the reset synchronizers, which must see the reset with every clock gated;
+* the frame counter, ``started``, the event tags and ``issue_valid`` and
+  ``score_valid`` in the sequencer, which run every cycle to keep the
+  crossing count through empty crossings;
+* the capture's strobe, filled, orbit and beat-valid registers and its beat
+  counter, which sample the ports every cycle;
+* the score's ready bits and ``east_valid``, which pulse once per scored
+  crossing;
+* in the configuration: the request synchronizer, the four command steps, the
+  acknowledge, ``run`` and the sticky status, which must see a request or an
+  error in any cycle.
+
+All of them together are about 40 flops. ``ring_clk`` has its own gates on the
+ring side and no unit gate, since its tree is some 36 cells at 50 MHz.
+
+With ``scan_en`` = 1 every gate of both levels passes the clock, so a shift
+passes through a unit gate and a leaf gate in series. In capture
+(``scan_en`` = 0) both levels follow their enables.
+
+A unit gate changes no result, so the testbench cannot tell an enable that
+is stuck at 1, and drops a missing term only when the issues around it are
+invalid. Two checks cover it instead. A formal proof shows, for every state,
+that each leaf enable and each change of a valid bit below a unit gate
+implies the unit enable. The workload power script counts the rising edges
+at each unit gate's output in the idle workload's window, where there must be
+none.
+
+Why: the idle workload's cell power was 3.167 mW, 14.7% of full load, on
+release 1.1 (power-2 run record). 83% of it was the clock network, almost
+all of it (2.62 mW) the tree above the leaf gates and the leaf gates' own
+clock pins, which switch every cycle whatever the gates do. The columns held
+0.92 mW of that, the configuration registers 0.52 mW and the tree's shared
+upper levels 1.02 mW. A unit gate
+stops the column's or the configuration's part of that tree, and leaves the
+shared upper tree fewer sinks to reach. The configuration's tree also runs at
+full load, so full-load power falls too. The estimate is an idle figure of
+about 1.2 mW, some 6% of full load, and a fill figure that is unchanged at
+about 77%. The workload power script measures both on the clock tree stage's
+placement parasitics and on the final layout.
+
+Clock tree
+~~~~~~~~~~
+
+The flow builds the tree of each clock net from LVT buffers and does not add
+delay ahead of a gate for the branch below it (the tree builder's
+``-no_insertion_delay``). The root net of ``clk`` reaches the unit gates, the
+leaf gates of the other units and the free flops; each unit gate's net
+reaches its leaf gates and valid bits; each leaf gate's net reaches its flops.
+
+Delay buffers then balance the flops of ``clk`` against the latest one. A
+branch is the set of flops below one leaf gate, or the flops on one leaf net
+that have no leaf gate above them, such as the free flops and the valid bits
+on a unit gate's net. A leaf gate's branch takes its delay buffers on the
+gate's output, so that they stop with it. A branch without a leaf gate takes
+them on its leaf net. No buffer is put on a unit gate's output, since it would
+delay every branch below it. The deepest branches lie below the unit gates,
+so the others take the delay that makes up the difference.
+
+The SRAM gates are taken off before the tree is built and hung on it after
+the balancing, because the balancing moves the weight registers and the SRAM
+clock must follow the final tree. Each SRAM gate is hung on the net of its
+column that clocks most of the weight registers' leaf gates, or on one of the
+two nets above it through buffers, and never above the column's unit gate. Of
+these, the flow takes the net that brings the SRAM clock nearest to the mean
+arrival of the column's weight registers without passing it, at the slow
+corner (late) and at the fast corner (early), and the nearest net where none
+is at or ahead. An SRAM clock ahead of its weight registers keeps hold on the
+SRAM inputs, and its lead comes out of the setup of the paths into the SRAM,
+which sign-off times (design review R13). ``scripts/clock_report.tcl`` fails
+when an SRAM clock is later than the mean of its weight registers at either
+corner, or when an SRAM gate does not hang below its column's unit gate.
+
+A gate's enable is launched at the flops' arrival and must settle before the
+gate's own clock rises, which comes earlier by the tree below the gate. For a
+unit gate that is the unit's own tree, its leaf gate and the leaf net, about
+150 ps at the slow corner. The budget of a unit-gate enable is then the
+period less the clock uncertainty (27 ps), that lead, the clock-to-output and
+the gate's setup, some 650 ps for a path of an OR gate and a wire across half
+the die. The leaf gates on the root net lose the same lead as the unit gates
+add, which leaves them over 700 ps. The insertion delay of every flop grows
+by the unit gate and its net, an estimated 40 to 60 ps. The port budgets
+count from the mean arrival and do not change, and the integration notes give
+the new insertion delay.
+
+Targets at sign-off, unchanged from release 1.1: ``clk`` skew among its flops
+within 5% of the period (44.55 ps) at the slow corner by
+``scripts/clock_report.tcl``, each port register within sign-off's bound of
+the mean clock arrival, no SLVT cell in the tree, and every clock pin within
+sign-off's slew limit of 60 ps.
+
 Floorplan
 ---------
 

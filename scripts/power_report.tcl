@@ -14,6 +14,9 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $::env(POWER_SRAM_LIBERTY)
 
 read_db $::env(POWER_DESIGN)
+source [file join [file dirname [info script]] power_breakdown.tcl]
+breakdown_classify
+breakdown_ungated
 
 # Functional mode, with the built clock tree
 set ::clock_tree_built 1
@@ -58,4 +61,5 @@ foreach {name vcd} $::env(POWER_ACTIVITY) {
         puts "SOURCE $source $count"
     }
     report_power -digits 6
+    breakdown_report $name
 }

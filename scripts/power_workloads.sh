@@ -231,6 +231,54 @@ for ((index = 0; index < ${#workloads[@]}; index += 2)); do
   results="$results $milliwatts"
 done
 
+# Break the cell power down by part and by unit
+# Each row adds the cells of one class in scripts/power_breakdown.tcl, in mW.
+grep -q '^BREAKDOWN ' "$report" || fail "no power breakdown in $report"
+for ((index = 0; index < ${#workloads[@]}; index += 2)); do
+  cells=$(awk -v name="${workloads[index]}" '$1 == "BREAKDOWN_CELLS" && $2 == name { print $3 }' "$report")
+  [[ $cells =~ ^[0-9]+$ ]] || fail "no cell count in the breakdown of ${workloads[index]} in $report"
+done
+echo "power_workloads: cell power by part (mW; leakage included, SRAMs left out)"
+sed -n 's/^BREAKDOWN //p' "$report" | awk -F'|' -v order="${workloads[*]}" '
+  BEGIN { count = split(order, list, " "); for (i = 1; i <= count; i += 2) names[++n] = list[i] }
+  $2 == "sram" || $2 == "physical" { next }
+  {
+    part = $2; sub(/ L[0-9]+$/, "", part)
+    if (part ~ /^clk trunk/ && $2 ~ /L[0-9]+$/) part = "clk trunk, level " substr($2, index($2, " L") + 2)
+    power[part, $1] += $8; cells[part, $1] += $4; seen[part] = 1
+    if (($2 ~ /^clk (trunk|balance|port|gates G1)/) && $2 !~ /below/) { tree[$3, $1] += $8; units[$3] = 1 }
+    total[$1] += $8; leakage[$1] += $7
+  }
+  END {
+    printf "power_workloads:   %-28s %6s", "part", "cells"
+    for (i = 1; i <= n; i++) printf " %8s", names[i]
+    printf "\n"
+    count = 0
+    for (part in seen) sorted[++count] = part
+    for (i = 1; i <= count; i++) for (j = i + 1; j <= count; j++) if (sorted[j] < sorted[i]) { t = sorted[i]; sorted[i] = sorted[j]; sorted[j] = t }
+    for (i = 1; i <= count; i++) {
+      printf "power_workloads:   %-28s %6d", sorted[i], cells[sorted[i], names[1]]
+      for (k = 1; k <= n; k++) printf " %8.3f", power[sorted[i], names[k]]
+      printf "\n"
+    }
+    printf "power_workloads:   %-28s %6s", "all cells", ""
+    for (k = 1; k <= n; k++) printf " %8.3f", total[names[k]]
+    printf "\n"
+    printf "power_workloads:   %-28s %6s", "of which leakage", ""
+    for (k = 1; k <= n; k++) printf " %8.3f", leakage[names[k]]
+    printf "\n"
+    print "power_workloads: clock tree above and at the first clock gates, by unit (mW)"
+    count = 0
+    for (unit in units) byunit[++count] = unit
+    for (i = 1; i <= count; i++) for (j = i + 1; j <= count; j++) if (byunit[j] < byunit[i]) { t = byunit[i]; byunit[i] = byunit[j]; byunit[j] = t }
+    for (i = 1; i <= count; i++) {
+      printf "power_workloads:   %-28s %6s", byunit[i], ""
+      for (k = 1; k <= n; k++) printf " %8.3f", tree[byunit[i], names[k]]
+      printf "\n"
+    }
+  }'
+sed -n 's/^UNGATED /power_workloads: ungated flop /p' "$report"
+
 # Compare with the full workload
 read -r full fill idle <<<"$results"
 idle_share=$(awk -v a="$idle" -v b="$full" 'BEGIN { printf "%.1f", 100 * a / b }')
