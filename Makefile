@@ -34,9 +34,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
-# Proofs for the mutants that no bench run catches; each control is a
-# mutation that is not equivalent, and its proof must fail
-PROOFS = column_select column_tree_valid bias_clock core_schedule
+# Proofs for the mutants that no bench run catches, and for the unit clock
+# gates, which no bench run can see; each control is a mutation that is not
+# equivalent, and its proof must fail
+PROOFS = column_select column_tree_valid bias_clock core_schedule unit_gates
 
 .PHONY: proofs proof-controls
 
@@ -48,6 +49,8 @@ proof-%:
 proof-controls:
 	tests/formal/prove.sh column_select tests/cases/column_select_requant.patch --expect-fail
 	tests/formal/prove.sh core_schedule tests/cases/core_schedule_empty.patch --expect-fail
+	tests/formal/prove.sh unit_gates tests/cases/unit_gates_requant.patch --expect-fail
+	tests/formal/prove.sh unit_gates tests/cases/unit_gates_access.patch --expect-fail
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage

@@ -17,10 +17,12 @@ module adt_column (
   input  logic [4:0]  shift_l1,
   input  logic [4:0]  shift_l2,
   input  logic [4:0]  shift_l3,
+  input  logic        sram_access,
   output logic [7:0]  result_data,
   output logic        result_write,
   output logic [1:0]  result_layer,
-  output logic [1:0]  result_group
+  output logic [1:0]  result_group,
+  output logic        clock_enable
 );
 
   // Enable pipeline
@@ -117,6 +119,10 @@ module adt_column (
       result_write <= requant_finish;
     end
   end
+
+  // Open the column's unit clock gate for a reset, an SRAM access or an issue in any stage
+  assign clock_enable = rst | issue_valid | sram_access | fetch_valid | multiply_valid | tree_valid
+                      | accumulate_valid | requant_finish | result_write;
 
   // Take the issue and its zero flags
   adt_clock_gate u_gate_fetch (

@@ -51,6 +51,7 @@ module adt_config (
   logic        step_access;
   logic        step_settle;
   logic        step_readback;
+  logic        config_clk;
   logic        command_clk;
   logic        decode_clk;
   logic        strobe_clk;
@@ -123,9 +124,19 @@ module adt_config (
     end
   end
 
+  // Stop the banks' tree between commands
+  adt_clock_gate #(
+    .DRIVE (2)
+  ) u_gate_config (
+    .clk         (clk),
+    .enable      (rst | request_seen | step_decode | step_access | step_settle | step_readback),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
   // Take the held word, which stays stable while the request is high
   adt_clock_gate u_gate_command (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (start),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
@@ -184,7 +195,7 @@ module adt_config (
 
   // Model slot
   adt_clock_gate u_gate_slot (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (rst | (write_ok & at_slot)),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
@@ -196,7 +207,7 @@ module adt_config (
 
   // Crossing offset
   adt_clock_gate u_gate_offset (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (rst | (write_ok & at_offset)),
     .test_enable (scan_en),
     .gated_clk   (offset_clk)
@@ -208,7 +219,7 @@ module adt_config (
 
   // Requantization shifts, stored as 23 when above
   adt_clock_gate u_gate_shifts (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (rst | (write_ok & at_shifts)),
     .test_enable (scan_en),
     .gated_clk   (shifts_clk)
@@ -236,7 +247,7 @@ module adt_config (
     assign norm_enable = rst || (write_ok && at_norm && index == feature);
 
     adt_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (config_clk),
       .enable      (norm_enable),
       .test_enable (scan_en),
       .gated_clk   (norm_clk)
@@ -265,7 +276,7 @@ module adt_config (
     assign bias_enable = rst || (write_ok && at_bias && index == entry);
 
     adt_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (config_clk),
       .enable      (bias_enable),
       .test_enable (scan_en),
       .gated_clk   (bias_clk)
@@ -291,7 +302,7 @@ module adt_config (
     assign prescale_enable = rst || (write_ok && at_prescale && address[2:0] == bit_index);
 
     adt_clock_gate u_gate_threshold (
-      .clk         (clk),
+      .clk         (config_clk),
       .enable      (threshold_enable),
       .test_enable (scan_en),
       .gated_clk   (threshold_clk)
@@ -302,7 +313,7 @@ module adt_config (
     end
 
     adt_clock_gate u_gate_prescale (
-      .clk         (clk),
+      .clk         (config_clk),
       .enable      (prescale_enable),
       .test_enable (scan_en),
       .gated_clk   (prescale_clk)
@@ -330,7 +341,7 @@ module adt_config (
 
   // SRAM access and prescale clears, one cycle after the decode
   adt_clock_gate u_gate_strobe (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (rst | step_decode | step_access),
     .test_enable (scan_en),
     .gated_clk   (strobe_clk)
@@ -364,7 +375,7 @@ module adt_config (
   end
 
   adt_clock_gate u_gate_decode (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (step_decode),
     .test_enable (scan_en),
     .gated_clk   (decode_clk)
@@ -406,7 +417,7 @@ module adt_config (
   assign readback = step_readback && is_read && at_weight && result_status == StatusOk;
 
   adt_clock_gate u_gate_result (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (step_access | readback),
     .test_enable (scan_en),
     .gated_clk   (result_clk)

@@ -223,9 +223,21 @@ module majuro_adt #(
   // Columns, each with its weight SRAM
   for (genvar j = 0; j < COLUMNS; j++) begin : gen_column
     logic [63:0] column_rdata;
+    logic        column_enable;
+    logic        column_clk;
+
+    // Stop the column's tree while it holds no issue and no SRAM access
+    adt_clock_gate #(
+      .DRIVE (2)
+    ) u_gate_column (
+      .clk         (clk),
+      .enable      (column_enable),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
 
     adt_weight_ram u_weight_ram (
-      .clk        (clk),
+      .clk        (column_clk),
       .scan_en    (scan_en),
       .array_ce   (issue_valid),
       .array_addr (issue_addr),
@@ -237,7 +249,7 @@ module majuro_adt #(
     );
 
     adt_column u_column (
-      .clk           (clk),
+      .clk           (column_clk),
       .rst           (rst),
       .scan_en       (scan_en),
       .issue_valid   (issue_valid),
@@ -253,10 +265,12 @@ module majuro_adt #(
       .shift_l1      (shift_l1),
       .shift_l2      (shift_l2),
       .shift_l3      (shift_l3),
+      .sram_access   (cfg_ce[j]),
       .result_data   (result_data[8*j +: 8]),
       .result_write  (column_write[j]),
       .result_layer  (column_layer[j]),
-      .result_group  (column_group[j])
+      .result_group  (column_group[j]),
+      .clock_enable  (column_enable)
     );
 
     assign sram_rdata[64*j +: 64] = column_rdata;

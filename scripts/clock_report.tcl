@@ -142,6 +142,7 @@ if {[dict size $srams] != 8 || [dict size $weights] != 8} {
 
 # Report insertion delay and skew at the flops, by clock and corner
 set missing 0
+set skews [dict create]
 puts "clock_report: insertion delay at the flops (ps), late at slow, early at fast"
 puts [format "  %-9s %-6s %7s %8s %8s %8s %8s" clock corner flops min mean max skew]
 foreach {corner side} {slow max fast min} {
@@ -162,10 +163,17 @@ foreach {corner side} {slow max fast min} {
         lassign [spread $values] low mean high
         puts [format "  %-9s %-6s %7d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] \
             $low $mean $high [expr {$high - $low}]]
+        dict set skews $clock $corner [expr {$high - $low}]
     }
 }
 if {$missing} {
     fail "$missing flop clock pins have no single propagated arrival"
+}
+
+# Hold the core clock's skew to 5% of the period at the slow corner
+set skew_limit 44.55
+if {[dict get $skews clk slow] > $skew_limit} {
+    fail [format "clk skew %.1f ps at the slow corner is over %.2f ps" [dict get $skews clk slow] $skew_limit]
 }
 
 # Find the registers on port paths of the core clock
@@ -212,6 +220,7 @@ foreach {corner side} {slow max fast min} {
 # Report each SRAM's clock against its column's weight registers
 puts "clock_report: SRAM clock arrival against the column's weight registers (ps)"
 puts [format "  %-6s %9s %9s %9s %9s %9s %9s" column "SRAM slow" "regs slow" offset "SRAM fast" "regs fast" offset]
+set late {}
 foreach column [lsort -integer [dict keys $srams]] {
     set row [list $column]
     foreach {corner side} {slow max fast min} {
@@ -227,7 +236,30 @@ foreach column [lsort -integer [dict keys $srams]] {
         lappend row [lindex $sram 1] $mean [expr {[lindex $sram 1] - $mean}]
     }
     puts [format "  %-6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" {*}$row]
+    foreach {corner offset} [list slow [lindex $row 3] fast [lindex $row 6]] {
+        if {$offset > 0.0} {
+            lappend late [format "column %d by %.1f ps at the %s corner" $column $offset $corner]
+        }
+    }
 }
+if {[llength $late]} {
+    fail "SRAM clocks later than their weight registers: [join $late {, }]"
+}
+
+# Check that each SRAM gate hangs below its column's unit gate
+foreach column [lsort -integer [dict keys $srams]] {
+    set gate [net_driver [[sta::sta_to_db_pin [dict get $srams $column]] getNet]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        fail "the SRAM of column $column has no clock gate of its own"
+    }
+    set above [lmap cell [clock_cells_above [[$gate findITerm CLK] getNet]] {
+        string map {\\ ""} [$cell getName]
+    }]
+    if {[lsearch -regexp $above "^gen_column\\\[$column\\\]\[./\]u_gate_column\[./\]"] < 0} {
+        fail "the SRAM gate of column $column does not hang below gen_column\[$column\].u_gate_column"
+    }
+}
+puts "clock_report: every SRAM clock is at or ahead of its weight registers, below its column's unit gate"
 
 # Count the hold buffers that timing repair inserted
 set hold 0

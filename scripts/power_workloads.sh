@@ -9,8 +9,9 @@ build=${POWER_BUILD:-build/power_workloads}
 sdc=flow/constraints/majuro_adt_func.sdc
 bench=tb/majuro_adt_tb.sv
 threads=${POWER_THREADS:-4}
-idle_limit=15
+idle_limit=10
 fill_limit=80
+full_limit_mw=21.603
 
 # Load the shared steps
 script=power_workloads
@@ -205,6 +206,30 @@ for ((index = 0; index < ${#workloads[@]}; index += 2)); do
   echo "power_workloads: $name activity from the dump on $annotated pins and from the SDC on $clocked clock tree pins, all but the tie cells, both clocks at their periods"
 done
 
+# Count the edges that pass each unit clock gate in the idle window
+# The gate of each column and of the configuration must stay shut there.
+edges=$(awk '
+  $1 == "$scope" { depth++; scope[depth] = $3 }
+  $1 == "$upscope" { depth-- }
+  $1 == "$var" && $5 == "GCLK" && scope[depth] ~ /u_gate_(column|config)\/gen_x[0-9]+\.u_icg$/ {
+    gate[$4] = scope[depth]; sub(/\/gen_x[0-9]+\.u_icg$/, "", gate[$4])
+  }
+  $1 == "$enddefinitions" { body = 1; next }
+  body && /^[01]/ {
+    code = substr($0, 2)
+    if (code in gate) {
+      value = substr($0, 1, 1)
+      if (value == "1" && (code in last) && last[code] == "0") rises[code]++
+      last[code] = value
+    }
+  }
+  END { for (code in gate) printf "%s %d\n", gate[code], rises[code] + 0 }' "$activity/idle.vcd" | sort)
+[ "$(wc -l <<<"$edges")" -eq 9 ] || fail "expected 9 unit clock gates in $activity/idle.vcd, found $(grep -c . <<<"$edges")"
+while read -r gate count; do
+  echo "power_workloads: unit gate $gate passes $count edges in the idle window"
+  [ "$count" -eq 0 ] || fail "unit gate $gate is open in the idle window"
+done <<<"$edges"
+
 # Standard-cell power: every group but the SRAMs
 # The groups are added up, because the Total row of report_power comes out
 # about 1 uW below the sum of its own groups.
@@ -283,9 +308,10 @@ sed -n 's/^UNGATED /power_workloads: ungated flop /p' "$report"
 read -r full fill idle <<<"$results"
 idle_share=$(awk -v a="$idle" -v b="$full" 'BEGIN { printf "%.1f", 100 * a / b }')
 fill_share=$(awk -v a="$fill" -v b="$full" 'BEGIN { printf "%.1f", 100 * a / b }')
-echo "power_workloads: idle is $idle_share% of full (at most $idle_limit%), fill is $fill_share% of full (at most $fill_limit%)"
+echo "power_workloads: idle is $idle_share% of full (at most $idle_limit%), fill is $fill_share% of full (at most $fill_limit%), full is $full mW (at most $full_limit_mw)"
 echo "power_workloads: done in $((SECONDS - start)) s"
 awk -v s="$idle_share" -v l="$idle_limit" 'BEGIN { exit !(s <= l) }' || fail "idle power is over $idle_limit% of full"
 awk -v s="$fill_share" -v l="$fill_limit" 'BEGIN { exit !(s <= l) }' || fail "fill power is over $fill_limit% of full"
+awk -v p="$full" -v l="$full_limit_mw" 'BEGIN { exit !(p <= l) }' || fail "full-load power $full mW is over $full_limit_mw mW"
 [ -z "$failed" ] || fail "the bench fails on the netlist in$failed"
 echo "power_workloads: PASS"
