@@ -12,7 +12,8 @@ FINAL          = build/flow/results/asap7/majuro_adt/eco/6_final.odb
 include flow/flow.mk
 
 .PHONY: help model cases bench mutants coverage function reset-x shares-synth shares-final \
-        utilization early ci signoff signoff-run measure handoff scan-shift power-workloads clock-report
+        utilization early ci signoff signoff-run measure handoff scan-shift power-workloads clock-report \
+        layout-picture
 
 help:
 	@echo "make ci         checks that CI runs: model, cases, bench, mutants, flow to global placement, early sign-off"
@@ -99,6 +100,11 @@ clock-report:
 
 power-workloads:
 	scripts/power_workloads.sh $(FINAL)
+
+# Layout picture
+layout-picture:
+	mkdir -p build
+	klayout -zz -r scripts/layout_picture.py -rd odb=$(FINAL) -rd png=build/layout.png
 
 # Hand-off views, one corner per session
 # Each corner is a triple of name, ORFS library list and the clock-to-output

@@ -109,6 +109,7 @@ again (29.8 GB), and sign-off 29 minutes.
 | `make signoff` | a clean rebuild of every stage, then `signoff` and the own measurements |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner in `build/handoff`, then their check |
 | `make proofs` | SBY proofs for the three mutants that no testbench run catches, and two controls that must fail |
+| `make layout-picture` | `build/layout.png` from the final database: standard cells by unit, the SRAMs and the pin groups, without routing |
 
 A release passes `SIGNOFF_FLAGS=--release` to `make signoff-run`.
 
