@@ -610,11 +610,15 @@ reaches its leaf gates and valid bits; each leaf gate's net reaches its flops.
 Delay buffers then balance the flops of ``clk`` against the latest one. A
 branch is the set of flops below one leaf gate, or the flops on one leaf net
 that have no leaf gate above them, such as the free flops and the valid bits
-on a unit gate's net. A leaf gate's branch takes its delay buffers on the
-gate's output, so that they stop with it. A branch without a leaf gate takes
-them on its leaf net. No buffer is put on a unit gate's output, since it would
-delay every branch below it. The deepest branches lie below the unit gates,
-so the others take the delay that makes up the difference.
+on a unit gate's net. Inside a column a leaf gate's branch takes its delay
+buffers on the gate's output, so that they stop with it. Every other leaf
+gate takes them on its clock input, because its enable comes from a port or
+from registers across the die, and a gate clocked ahead of its flops by the
+delay missed setup at its enable by up to 30 ps (cts-5). A branch without a
+leaf gate takes them on its leaf net. No buffer is put on a unit gate's
+output, since it would delay every branch below it. The deepest branches lie
+below the unit gates, so the others take the delay that makes up the
+difference.
 
 The SRAM gates are taken off before the tree is built and hung on it after
 the balancing, because the balancing moves the weight registers and the SRAM

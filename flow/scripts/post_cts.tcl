@@ -41,6 +41,20 @@ proc sram_offset {sram_pin register_pins} {
     return [list $offset {*}$figures]
 }
 
+# Return 1 when an SRAM offset is better than the best so far: at or ahead
+# of the registers at both corners before late, then nearer
+proc sram_better {result best} {
+    if {![llength $best]} {
+        return 1
+    }
+    set ahead [expr {[lindex $result 1] <= [lindex $result 2] && [lindex $result 3] <= [lindex $result 4]}]
+    set best_ahead [expr {[lindex $best 1] <= [lindex $best 2] && [lindex $best 3] <= [lindex $best 4]}]
+    if {$ahead != $best_ahead} {
+        return $ahead
+    }
+    return [expr {[lindex $result 0] < [lindex $best 0]}]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -62,141 +76,38 @@ foreach port {clk ring_clk} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Collect each column's weight registers
-set weight_clocks [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[regexp {^gen_column\[(\d+)\]\.u_column/gen_row\[\d+\]\.weight\[} \
-            [string map {\\ ""} [$inst getName]] -> column]} {
-        dict lappend weight_clocks $column [list $pin $inst]
-    }
-}
-
-# Hang each SRAM clock gate on its column's register tree
-# A gate joins the tree net that clocks most of its column's weight register
-# gates, or a net up to two buffers above it, and is sized up from the RTL's
-# strength where its SRAM is still late. The choice keeps the SRAM's clock at
-# the mean arrival of the weight registers, late at the slow corner and early
-# at the fast one, because a late SRAM clock needs hold buffers on every
-# SRAM input. Every column tries its next choice in the same timing update.
-set columns {}
-foreach entry $::sram_gates {
-    lassign $entry column gate_name sram_name
-    if {![dict exists $weight_clocks $column]} {
-        utl::error FLW 941 "Column $column has no weight registers."
-    }
-    set gate [$block findInst $gate_name]
-
-    # Find the tree net above most of the weight register gates
-    set register_pins {}
-    set taps [dict create]
-    foreach pair [dict get $weight_clocks $column] {
-        lassign $pair pin inst
-        lappend register_pins $pin
-        set register_gate [gate_above [[$inst findITerm CLK] getNet]]
-        if {$register_gate ne "NULL"} {
-            dict incr taps [[$register_gate findITerm CLK] getNet]
-        }
-    }
-    if {![dict size $taps]} {
-        utl::error FLW 942 "Column $column has no gated weight registers."
-    }
-    set nets [list [lindex [lsort -integer -decreasing -stride 2 -index 1 $taps] 0]]
-
-    # Add the nets up to two buffers above it
-    for {set level 0} {$level < 2} {incr level} {
-        set buffer [net_driver [lindex $nets end]]
-        if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
-            break
-        }
-        lappend nets [[$buffer findITerm A] getNet]
-    }
-    set sram_pin [get_pins "[string map {\\ ""} $sram_name]/clk"]
-    dict set columns $column [dict create gate $gate sram $sram_pin registers $register_pins \
-        nets $nets best {}]
-}
-
-# Try each tree net with the RTL's gate
-for {set level 0} {$level < 3} {incr level} {
-    set trying {}
-    dict for {column data} $columns {
-        set net [lindex [dict get $data nets] $level]
-        if {$net ne ""} {
-            [[dict get $data gate] findITerm CLK] connect $net
-            lappend trying $column
-        }
-    }
-    if {![llength $trying]} {
-        break
-    }
-    estimate_parasitics -placement
-    foreach column $trying {
-        set data [dict get $columns $column]
-        set gate [dict get $data gate]
-        set result [sram_offset [dict get $data sram] [dict get $data registers]]
-        set best [dict get $data best]
-        if {![llength $best] || [lindex $result 0] < [lindex $best 0]} {
-            dict set columns $column best [list {*}$result [[$gate findITerm CLK] getNet] [$gate getMaster]]
-        }
-        [$gate findITerm CLK] disconnect
-    }
-}
-dict for {column data} $columns {
-    [[dict get $data gate] findITerm CLK] connect [lindex [dict get $data best] 5]
-}
-
-# Size the gates up while their SRAMs are late at the slow corner
-foreach size {ICGx5 ICGx8DC} {
-    set trying {}
-    dict for {column data} $columns {
-        set best [dict get $data best]
-        if {[lindex $best 1] - [lindex $best 2] >= 5.0} {
-            set gate [dict get $data gate]
-            regexp {_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> vt
-            $gate swapMaster [$db findMaster ${size}_ASAP7_75t_$vt]
-            lappend trying $column
-        }
-    }
-    if {![llength $trying]} {
-        break
-    }
-    estimate_parasitics -placement
-    foreach column $trying {
-        set data [dict get $columns $column]
-        set gate [dict get $data gate]
-        set result [sram_offset [dict get $data sram] [dict get $data registers]]
-        set best [dict get $data best]
-        if {[lindex $result 0] < [lindex $best 0]} {
-            dict set columns $column best [list {*}$result [lindex $best 5] [$gate getMaster]]
-        } else {
-            $gate swapMaster [lindex $best 6]
-        }
-    }
-}
-
-# Report the SRAM clocks
-puts "SRAM clocks (ps): late arrival at slow, early at fast"
-puts [format "%6s  %-22s %7s %7s %7s %7s  %s" column gate SRAM weights SRAM weights "tree net"]
-dict for {column data} $columns {
-    lassign [dict get $data best] offset sram_slow registers_slow sram_fast registers_fast net master
-    puts [format "%6d  %-22s %7.1f %7.1f %7.1f %7.1f  %s" $column [$master getName] \
-        $sram_slow $registers_slow $sram_fast $registers_fast [string map {\\ ""} [$net getName]]]
-}
-
 # Balance the branches below the clock gates
 # Built without insertion delay, the tree reaches every clock gate within
 # about 20 ps, but a gate's own branch takes 75 to 130 ps with its size, and
 # the free registers come some 90 ps ahead of the gated ones. A branch whose
 # latest flop is 13 ps or more ahead of the latest in the tree gets BUFx2
-# delay buffers, of about 25 ps each at the slow corner, in front of its
-# gate. Free registers get them in front of their clock pins, shared by the
-# registers of one leaf net, because a leaf of the gates' tree can clock a
-# few registers too. Branches on one net share what they have in common,
-# through a BUFx4 at the middle of their gates. A round counts against the
+# delay buffers, of about 25 ps each at the slow corner, beside its leaf
+# gate. Inside a column they go on the gate's output, where they stop with
+# the gate. Other leaf gates take them in front of their clock input, as the
+# enables of the capture, normalizer and configuration gates come from ports
+# and distant registers and miss setup by up to 30 ps when the gate's clock
+# runs ahead of its flops. A buffer shared by several gates took 45 ps to
+# reach them, so each gate has its own. Registers without a leaf gate (free
+# ones, and those right below a unit gate) get them in front of their clock
+# pins, shared by the registers of one leaf net, because a leaf of the
+# gates' tree can clock a few registers too; a buffer on a unit gate's
+# output would delay every branch below it. A round counts against the
 # first round's latest flop, rounding so that no branch passes it by more
-# than 12 ps, and the next round measures again.
+# than 12 ps, and adds half of what a branch lacks, since long chains of
+# 25 ps estimates overshot by 20 ps; the next round measures again.
+set unit_gates [dict create]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        set gate [gate_above [[$inst findITerm CLK] getNet]]
+        if {$gate ne "NULL"} {
+            dict set unit_gates [$gate getName] 1
+        }
+    }
+}
+puts "Unit clock gates: [dict size $unit_gates]"
 set heads [dict create]
 set sinks [dict create]
+set below [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$inst getMaster] isBlock]} {
@@ -204,17 +115,23 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     set clock_iterm [$inst findITerm CLK]
     set gate [gate_above [$clock_iterm getNet]]
-    if {$gate ne "NULL"} {
-        dict set heads [$gate getName] [list [$gate findITerm CLK]]
-        dict lappend sinks [$gate getName] $pin
+    if {$gate ne "NULL" && ![dict exists $unit_gates [$gate getName]]} {
+        set key [$gate getName]
+        dict set heads $key [list [$gate findITerm CLK]]
+        dict lappend sinks $key $pin
+        set unit [gate_above [[$gate findITerm CLK] getNet]]
+        if {$unit ne "NULL" && [string match *u_gate_column* [$unit getName]]} {
+            dict set below $key 1
+        }
     } else {
         set key "leaf [[$clock_iterm getNet] getName]"
         dict lappend heads $key $clock_iterm
         dict lappend sinks $key $pin
     }
 }
+puts "Gated branches balanced below their gate: [dict size $below]"
 set balance_buffers 0
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set latest [dict create]
@@ -234,17 +151,40 @@ for {set round 1} {$round <= 5} {incr round} {
         set target [tcl::mathfunc::max {*}[dict values $latest]]
     }
 
-    # Share the buffers of branches that hang on one net
+    # Put each leaf gate's buffers beside it
     set counts [dict create]
     set by_net [dict create]
+    set added 0
     dict for {key arrival} $latest {
         set count [expr {int(($target - $arrival + 12.0) / 25.0)}]
-        if {$count > 0} {
+        if {$count > 1} {
+            set count [expr {($count + 1) / 2}]
+        }
+        if {$count <= 0} {
+            continue
+        }
+        if {[string match "leaf *" $key]} {
             dict set counts $key $count
             dict lappend by_net [[[lindex [dict get $heads $key] 0] getNet] getName] $key
+            continue
+        }
+        set gate [$block findInst $key]
+        lassign [$gate getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set name [string map {\\ ""} $key]
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            if {[dict exists $below $key]} {
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_pins $name/GCLK]] \
+                    -location $location -buffer_name clkbuf_balance
+            } else {
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+                    -location $location -buffer_name clkbuf_balance
+            }
+            incr added
         }
     }
-    set added 0
+
+    # Share the registers' buffers where they hang on one net
     dict for {net_name keys} $by_net {
         set shared [tcl::mathfunc::min {*}[lmap key $keys {dict get $counts $key}]]
         set groups [list [list $keys $shared]]
@@ -317,6 +257,129 @@ dict for {net names} $early {
     incr delayed [dict size $names]
 }
 puts [format "Port registers delayed: %d on %d leaf nets, mean arrival %.1f ps" $delayed [dict size $early] $mean]
+
+# Collect each column's weight registers
+set weight_clocks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[regexp {^gen_column\[(\d+)\]\.u_column/gen_row\[\d+\]\.weight\[} \
+            [string map {\\ ""} [$inst getName]] -> column]} {
+        dict lappend weight_clocks $column [list $pin $inst]
+    }
+}
+
+# Hang each SRAM clock gate on its column's register tree
+# A gate joins the tree net that clocks most of its column's weight register
+# gates, or a net up to two buffers above it but below the column's unit
+# gate, and is sized up from the RTL's strength where its SRAM is still late.
+# The choice brings the SRAM's clock nearest to the mean arrival of the
+# weight registers without passing it, late at the slow corner and early at
+# the fast one, because a late SRAM clock needs hold buffers on every SRAM
+# input. It comes after the delay buffers, which move the registers. Every
+# column tries its next choice in the same timing update.
+set columns {}
+foreach entry $::sram_gates {
+    lassign $entry column gate_name sram_name
+    if {![dict exists $weight_clocks $column]} {
+        utl::error FLW 941 "Column $column has no weight registers."
+    }
+    set gate [$block findInst $gate_name]
+
+    # Find the tree net above most of the weight register gates
+    set register_pins {}
+    set taps [dict create]
+    foreach pair [dict get $weight_clocks $column] {
+        lassign $pair pin inst
+        lappend register_pins $pin
+        set register_gate [gate_above [[$inst findITerm CLK] getNet]]
+        if {$register_gate ne "NULL"} {
+            dict incr taps [[$register_gate findITerm CLK] getNet]
+        }
+    }
+    if {![dict size $taps]} {
+        utl::error FLW 942 "Column $column has no gated weight registers."
+    }
+    set nets [list [lindex [lsort -integer -decreasing -stride 2 -index 1 $taps] 0]]
+
+    # Add the nets up to two buffers above it
+    for {set level 0} {$level < 2} {incr level} {
+        set buffer [net_driver [lindex $nets end]]
+        if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+            break
+        }
+        lappend nets [[$buffer findITerm A] getNet]
+    }
+    set sram_pin [get_pins "[string map {\\ ""} $sram_name]/clk"]
+    dict set columns $column [dict create gate $gate sram $sram_pin registers $register_pins \
+        nets $nets best {}]
+}
+
+# Try each tree net with the RTL's gate
+for {set level 0} {$level < 3} {incr level} {
+    set trying {}
+    dict for {column data} $columns {
+        set net [lindex [dict get $data nets] $level]
+        if {$net ne ""} {
+            [[dict get $data gate] findITerm CLK] connect $net
+            lappend trying $column
+        }
+    }
+    if {![llength $trying]} {
+        break
+    }
+    estimate_parasitics -placement
+    foreach column $trying {
+        set data [dict get $columns $column]
+        set gate [dict get $data gate]
+        set result [sram_offset [dict get $data sram] [dict get $data registers]]
+        set best [dict get $data best]
+        if {[sram_better $result $best]} {
+            dict set columns $column best [list {*}$result [[$gate findITerm CLK] getNet] [$gate getMaster]]
+        }
+        [$gate findITerm CLK] disconnect
+    }
+}
+dict for {column data} $columns {
+    [[dict get $data gate] findITerm CLK] connect [lindex [dict get $data best] 5]
+}
+
+# Size the gates up while their SRAMs are late at the slow corner
+foreach size {ICGx5 ICGx8DC} {
+    set trying {}
+    dict for {column data} $columns {
+        set best [dict get $data best]
+        if {[lindex $best 1] - [lindex $best 2] >= 5.0} {
+            set gate [dict get $data gate]
+            regexp {_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> vt
+            $gate swapMaster [$db findMaster ${size}_ASAP7_75t_$vt]
+            lappend trying $column
+        }
+    }
+    if {![llength $trying]} {
+        break
+    }
+    estimate_parasitics -placement
+    foreach column $trying {
+        set data [dict get $columns $column]
+        set gate [dict get $data gate]
+        set result [sram_offset [dict get $data sram] [dict get $data registers]]
+        set best [dict get $data best]
+        if {[sram_better $result $best]} {
+            dict set columns $column best [list {*}$result [lindex $best 5] [$gate getMaster]]
+        } else {
+            $gate swapMaster [lindex $best 6]
+        }
+    }
+}
+
+# Report the SRAM clocks
+puts "SRAM clocks (ps): late arrival at slow, early at fast"
+puts [format "%6s  %-22s %7s %7s %7s %7s  %s" column gate SRAM weights SRAM weights "tree net"]
+dict for {column data} $columns {
+    lassign [dict get $data best] offset sram_slow registers_slow sram_fast registers_fast net master
+    puts [format "%6d  %-22s %7.1f %7.1f %7.1f %7.1f  %s" $column [$master getName] \
+        $sram_slow $registers_slow $sram_fast $registers_fast [string map {\\ ""} [$net getName]]]
+}
 
 # Order each scan chain along the clock tree
 # Chains were stitched by location before the tree existed, so neighbours
