@@ -265,9 +265,11 @@ puts "clock_report: every SRAM clock is at or ahead of its weight registers, bel
 set hold 0
 set tree 0
 foreach inst [$block getInsts] {
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    # Buffers inserted below a module take its path in their name
+    set name [$inst getName]
+    if {[regexp {(^|/)hold\d+$} $name]} {
         incr hold
-    } elseif {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+    } elseif {[regexp {(^|/)(clkbuf|clkload|delaybuf)} $name]} {
         incr tree
     }
 }
@@ -289,11 +291,11 @@ foreach class {"SRAM input" "output port" "flop data" "scan, same leaf" "scan, s
     dict set classes $class 0
 }
 foreach inst [$block getInsts] {
-    if {![regexp {^hold\d+$} [$inst getName]]} {
+    if {![regexp {(^|/)hold\d+$} [$inst getName]]} {
         continue
     }
     set source [net_driver [[$inst findITerm A] getNet]]
-    if {$source ne "NULL" && [regexp {^hold\d+$} [$source getName]]} {
+    if {$source ne "NULL" && [regexp {(^|/)hold\d+$} [$source getName]]} {
         continue
     }
 
@@ -309,7 +311,7 @@ foreach inst [$block getInsts] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            if {[regexp {^hold\d+$} [[$iterm getInst] getName]]} {
+            if {[regexp {(^|/)hold\d+$} [[$iterm getInst] getName]]} {
                 lappend pending [$iterm getInst]
             } else {
                 lappend loads $iterm

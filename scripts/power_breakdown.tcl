@@ -67,7 +67,7 @@ proc breakdown_trace {net level gates clock} {
         }
         set input [breakdown_tree_input $inst]
         if {$input ne "" && [[$iterm getMTerm] getName] eq $input} {
-            if {[string match clkload* $name]} {
+            if {[regexp {(^|/)clkload} $name]} {
                 set tree($name) [list load $level $gates $clock]
                 lappend loads $name
                 continue
@@ -147,9 +147,9 @@ proc breakdown_classify {} {
                 set part "clk gates G$gates"
             } elseif {$gates > 0} {
                 set part "clk below gates"
-            } elseif {[string match clkbuf_balance* $name]} {
+            } elseif {[regexp {(^|/)clkbuf_balance} $name]} {
                 set part "clk balance above gates"
-            } elseif {[string match clkbuf_port_skew* $name]} {
+            } elseif {[regexp {(^|/)clkbuf_port_skew} $name]} {
                 set part "clk port register delay"
             } else {
                 set part "clk trunk L$level"
