@@ -86,7 +86,7 @@ Causes and fixes
 
 The unit gates took idle power from 3.217 to 0.894 mW (B2a): the buffers
 above the first gates, which switch in idle, fell from 457 in the base to
-81, and their power from 2.42 to 0.41 mW. Full load fell by 0.58 mW, most of it the
+81, and their power from 2.47 to 0.41 mW. Full load fell by 0.58 mW, most of it the
 configuration's tree, which is now stopped at full load too.
 
 B2a's skew (51.6 ps) came from overshoot. The free registers start some
