@@ -281,7 +281,11 @@ typical corner was not in that report. The 188 registers on ``clk`` port paths
 lie within 16.1 ps of the mean at the slow corner, 14.8 ps at the typical and
 13.1 ps at the fast corner, against a limit of 44.55 ps. The early
 ``ring_clk`` flops are its ungated registers, the ring request and the reset
-synchronizers, which the tree does not delay to the gated ones.
+synchronizers, which the tree does not delay to the gated ones. Sign-off's
+summary figure ``clock_skew_ns`` (97.8 ps) is the largest spread of any one
+clock's register arrivals, taken midway between early and late without the
+SRAM clock pins, and belongs to these ``ring_clk`` registers at the slow
+corner. On the same measure the ``clk`` flops spread 38.8 ps.
 
 Timing at the ports
 -------------------

@@ -208,9 +208,13 @@ Weaknesses that stay listed:
 - The `clk` skew is met by the ECO's trim on the routed database (40.8 ps),
   not by the tree: the branches balanced on placement estimates still spread
   to about 54 ps once routed. The trim stopped 0.8 ps short of its own 40 ps
-  aim, and sign-off's extraction of the skew among the flops was not read
-  (its `clock_skew_ns` figure, 97.8 ps, spans pins that its help does not
-  name). The `ring_clk` flops outside its two clock gates come about 100 ps
+  aim. Sign-off's `clock_skew_ns` figure (97.8 ps in release-2) is the
+  largest spread of any one clock's register arrivals, taken midway between
+  early and late, with the SRAM clock pins left out; it belongs to the 189
+  `ring_clk` registers at the slow corner, and on the same measure the `clk`
+  flops spread 38.8 ps (read from sign-off's per-pin timing tables of
+  release-2 and repeated with OpenSTA on its slow-corner database and SPEF).
+  The `ring_clk` flops outside its two clock gates come about 100 ps
   ahead of the gated ones, since the tree builder no longer delays them; at
   20 ns this costs nothing at sign-off.
 - Idle power is 14.7% of full load against the 15% limit.
