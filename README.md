@@ -108,7 +108,7 @@ again (29.8 GB), and sign-off 29 minutes.
 | `make flow-all` | every stage to the final GDS, through the two ECO passes |
 | `make signoff` | a clean rebuild of every stage, then `signoff` and the own measurements |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner in `build/handoff`, then their check |
-| `make proofs` | SBY proofs for the three mutants that no testbench run catches, and two controls that must fail |
+| `make proofs` | SBY proofs for the three mutants that no testbench run catches and for the unit clock gates' enables, and four controls that must fail |
 | `make layout-picture` | `build/layout.png` from the final database: standard cells by unit, the SRAMs and the pin groups, without routing |
 
 A release passes `SIGNOFF_FLAGS=--release` to `make signoff-run`.
@@ -155,7 +155,7 @@ scripts measure only what it does not:
 | `scripts/scan_shift.sh` | flush of every chain on the final netlist, SRAM contents unchanged | `make scan-shift` |
 | `scripts/power_workloads.sh` | cell and SRAM power of the full, fill and idle workloads with parasitics, and the two ratios | `make power-workloads` |
 | `scripts/check_views.sh` | the hand-off views as an integrator reads them: LEF against the database, each Liberty model in a small top against flat timing, netlist counts, SPEF annotation, stand-alone SDCs | `make check-views`, in `make handoff` |
-| `tests/formal/prove.sh` | equivalence or harmlessness of the surviving mutants | `make proofs` |
+| `tests/formal/prove.sh` | equivalence or harmlessness of the surviving mutants, and that every enable below a unit clock gate opens it | `make proofs` |
 
 Each was seen to fail once on a bad input (a spoiled database, a rewired chain,
 a netlist with SLVT flops, a reset branch removed, a stopped clock in an
