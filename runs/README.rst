@@ -241,6 +241,14 @@ its own, in the file of the run's name.
      - 0
      - 0
      - 9680.3
+   * - cts-5 (B2d)
+     - clock tree with unit gates, columns balanced below their leaf gates
+     - +7.8
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - not read
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -264,3 +272,7 @@ eco-5 its ECO stage.
 eco-6 and release-2 ran on release-1's routed database, each in a folder of
 its own; release-2's pass 1 is timed on its final report's SPEF, which pass
 2 reads.
+
+cts-5 ran the RTL with unit clock gates from synthesis in a folder of its
+own; its row is B2d, the last of the trials recorded in its file, in the
+flow's view after the hook's repair.
