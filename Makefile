@@ -49,6 +49,7 @@ proof-%:
 
 proof-controls:
 	tests/formal/prove.sh column_select tests/cases/column_select_requant.patch --expect-fail
+	tests/formal/prove.sh bias_clock tests/cases/bias_clock_reset.patch --expect-fail
 	tests/formal/prove.sh core_schedule tests/cases/core_schedule_empty.patch --expect-fail
 	tests/formal/prove.sh unit_gates tests/cases/unit_gates_requant.patch --expect-fail
 	tests/formal/prove.sh unit_gates tests/cases/unit_gates_access.patch --expect-fail

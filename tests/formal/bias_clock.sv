@@ -80,20 +80,32 @@ module bias_clock (
   // Bias 30 as the next rising edge samples it
   cycle_lead u_lead (
     .clk,
+    .rst,
     .gold   (64'(gold_out.bias[BIAS_AT +: 16])),
     .mutant (64'(mutant_out.bias[BIAS_AT +: 16]))
   );
 
 `define SAME(name) assert (gold.name == mutant.name);
 `define LATCH(gate) gate.gen_x1.u_icg.enable_latch
+`define UNIT_LATCH u_gate_config.gen_x2.u_icg.u_gate.enable_latch
 
+  logic [1:0]  reset_history;
   logic [15:0] bias_next;
   outputs_t    gold_masked;
   outputs_t    mutant_masked;
 
+  // Core reset in the last two cycles
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+  end
+
   always_comb begin
     // Functional mode
     assume (!scan_en);
+
+    // The core reset lasts at least 8 cycles. Assume only 2, which the mutant
+    // needs when the reset finds the unit gate shut.
+    if (reset_history == 2'b01) assume (rst);
 
     // Outputs in every step, bias 30 aside
     gold_masked = gold_out;
@@ -110,25 +122,36 @@ module bias_clock (
     `SAME(sticky) `SAME(cfg_ce) `SAME(prescale_clear) `SAME(result_status) `SAME(result_data)
     `SAME(`LATCH(u_gate_command)) `SAME(`LATCH(u_gate_slot)) `SAME(`LATCH(u_gate_offset))
     `SAME(`LATCH(u_gate_shifts)) `SAME(`LATCH(u_gate_strobe)) `SAME(`LATCH(u_gate_decode))
-    `SAME(`LATCH(u_gate_result))
+    `SAME(`LATCH(u_gate_result)) `SAME(`UNIT_LATCH)
 
-    // A write to bias 30 and a read of it, both reachable
+    // Write and read of bias 30, reset with the unit gate shut
     cover (gold.write_ok && gold.at_bias && gold.index == 6'(ENTRY) && !rst);
     cover (gold.step_access && gold.is_read && gold.at_bias && gold.index == 6'(ENTRY));
+    cover (clk && rst && !reset_history[0] && !gold.`UNIT_LATCH && gold.gen_bias[ENTRY].value != '0);
 
     // Only a read uses the table value
     if (gold.step_access && gold.is_read) `SAME(table_read)
 
-    // Bias 30 loads on the falling edge with the enable of the high phase. While
-    // clk is high both hold the same value, and while it is low the mutant already
-    // holds what the original takes at the next rising edge.
+    // Bias 30 loads on the falling edge after a high phase with the unit gate
+    // open, with the enable of that phase. While clk is low the mutant already
+    // holds what the original takes at the next rising edge. A reset that finds
+    // the unit gate shut is the exception: the mutant keeps its value for that
+    // cycle and takes the reset value on the next falling edge.
     bias_next = gold.gen_bias[ENTRY].bias_enable ? (gold.rst ? 16'd0 : gold.write_data[15:0])
                                                  : gold.gen_bias[ENTRY].value;
     if (clk) begin
-      `SAME(gen_bias[ENTRY].value)
-      assert (mutant.`LATCH(gen_bias[ENTRY].u_gate) == gold.gen_bias[ENTRY].bias_enable);
+      assert (!gold.step_decode || gold.`UNIT_LATCH);
+      assert (mutant.gen_bias[ENTRY].value == gold.gen_bias[ENTRY].value
+              || (rst && reset_history[0] && gold.`UNIT_LATCH && gold.gen_bias[ENTRY].value == '0));
     end else begin
-      assert (mutant.gen_bias[ENTRY].value == bias_next);
+      assert (mutant.gen_bias[ENTRY].value == bias_next
+              || (rst && !reset_history[0] && mutant.gen_bias[ENTRY].value == gold.gen_bias[ENTRY].value));
+    end
+
+    // Both at the reset value from the second reset cycle
+    if (!clk && rst && reset_history[0]) begin
+      assert (gold_out.bias[BIAS_AT +: 16] == '0);
+      assert (mutant_out.bias[BIAS_AT +: 16] == '0);
     end
   end
 
