@@ -108,7 +108,7 @@ again (29.8 GB), and sign-off 29 minutes.
 | `make flow-all` | every stage to the final GDS, through the two ECO passes |
 | `make signoff` | a clean rebuild of every stage, then `signoff` and the own measurements |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner in `build/handoff`, then their check |
-| `make proofs` | SBY proofs for the three mutants that no testbench run catches and for the unit clock gates' enables, and four controls that must fail |
+| `make proofs` | SBY proofs for the three mutants that no testbench run catches and for the unit clock gates' enables, and five controls that must fail |
 | `make layout-picture` | `build/layout.png` from the final database: standard cells by unit, the SRAMs and the pin groups, without routing |
 
 A release passes `SIGNOFF_FLAGS=--release` to `make signoff-run`.
