@@ -636,15 +636,18 @@ corner, or when an SRAM gate does not hang below its column's unit gate.
 
 A gate's enable is launched at the flops' arrival and must settle before the
 gate's own clock rises, which comes earlier by the tree below the gate. For a
-unit gate that is the unit's own tree, its leaf gate and the leaf net, about
-150 ps at the slow corner. The budget of a unit-gate enable is then the
-period less the clock uncertainty (27 ps), that lead, the clock-to-output and
-the gate's setup, some 650 ps for a path of an OR gate and a wire across half
-the die. The leaf gates on the root net lose the same lead as the unit gates
-add, which leaves them over 700 ps. The insertion delay of every flop grows
-by the unit gate and its net, an estimated 40 to 60 ps. The port budgets
-count from the mean arrival and do not change, and the integration notes give
-the new insertion delay.
+column's unit gate that is the unit's own tree, its leaf gate and the leaf
+net, about 290 ps at the slow corner (cts-5). The budget of a unit-gate
+enable is then the period less the clock uncertainty (27 ps), that lead, the
+clock-to-output and the gate's setup (about 76 ps), some 450 ps for an OR of
+the column's registers and ``issue_valid``, which crosses half the die from
+the sequencer. The flow's timing repair closes it with little to spare: the
+worst enable was a column's unit gate at +0.9 ps at global routing in
+release-3. The leaf gates outside the columns take their delay buffers ahead
+of them, so their enables keep the budget that they had in release 1.1. The
+insertion delay of every flop grows by the unit gate and its tree, 61 ps at
+the clock tree stage. The port budgets count from the mean arrival and do not
+change, and the integration notes give the new insertion delay.
 
 Targets at sign-off, unchanged from release 1.1: ``clk`` skew among its flops
 within 5% of the period (44.55 ps) at the slow corner by
