@@ -181,7 +181,7 @@ named.
        and the leaf gates on the root net lose the same lead, but the
        enables' setup budget and the new insertion delay were not derived.
      - minor
-     - The budget is derived in the specification (some 650 ps for a unit
+     - The budget is derived in the specification (some 450 ps for a unit
        gate at the slow corner), and the integration notes take the new
        insertion delay.
      - clock gating checks at the clock tree stage and at sign-off, clock
