@@ -15,6 +15,19 @@ the reconciled power figures, proofs for the three surviving mutants, the
 timing exceptions listed in the specification, the hand-off views with
 their own check, and the integration notes.
 
+Release 1.2, under way, cuts idle power at its cause. In release-2's idle
+workload 83% of the cell power was the clock tree above the clock gates,
+which switches whatever the gates do (`runs/power-2.rst`). The RTL now has
+a unit clock gate per column and one over the configuration registers, above
+their leaf gates (the specification's Clocking section, reviewed before the
+RTL as R19 to R26 of the design review), and the flow balances the column
+branches below their leaf gates (`runs/cts-5.rst`). At the clock tree stage
+idle power fell from 14.8% to 6.1% of full load and full load from 21.779 to
+21.569 mW, with the `clk` skew at 37.9 ps (39.3 ps). release-3 is a trial of
+`make signoff` from a clean clone at 95d7ffe (`runs/release-3.rst`); release
+1.2 is not declared yet, and the targets table and the integration notes
+below still describe release 1.1.
+
 Majuro-ADT is the anomaly-detection autoencoder trigger engine of a Level-1
 global trigger ASIC. Every LHC crossing it takes the 16 objects of the object
 sorter, runs a 48-24-16-8 INT8 encoder on an 8 x 8 multiplier array, sums the
@@ -37,7 +50,8 @@ After release-2 the clock trim was changed to leave SLVT twins out (it
 had taken none), and the clock procedures of the hooks and scripts were
 shared (752cfab). Run again at 752cfab, the clock tree stage on release-1's
 placement and ECO pass 2 on release-2's pass-1 results wrote the same
-databases, byte for byte. The RTL is frozen at commit e6fb1b8. The die is
+databases, byte for byte. The RTL of release 1.1 was frozen at commit
+e6fb1b8; release 1.2 changes it at 7fbffd4 for the unit clock gates. The die is
 234.792 x 119.88 um (28,147 um2, goal at most 28,200) with a core of
 229.392 x 114.48 um (26,261 um2).
 
