@@ -231,7 +231,23 @@ Weaknesses that stay listed:
   The `ring_clk` flops outside its two clock gates come about 100 ps
   ahead of the gated ones, since the tree builder no longer delays them; at
   20 ns this costs nothing at sign-off.
-- Idle power is 14.7% of full load against the 15% limit.
+- Idle power is 14.7% of full load against the 15% limit in release 1.1
+  (6.1% at release 1.2's clock tree stage, cts-5).
+- With the unit gates the flow's hold repair still leaves paths short after
+  routing: in release-3, 33 endpoints came out under the 8 ps margin, 29 of
+  them `west_*` capture paths up to 17 ps short of the flow's target and the
+  others scan shift paths, so the ECO adds hold buffers (23) and routes the
+  design again. A flow margin of 18 ps in place of 10 took 3,364 hold buffers
+  at the clock tree stage against 783, and was not taken.
+- The unit-gate enables have little setup to spare at global routing (+0.9 ps
+  at a column's unit gate in release-3); sign-off's figure is in the trial's
+  record.
+- After the unit gates, the clock balancing in `flow/scripts/post_cts.tcl`
+  still groups register branches by net for shared buffers, though each
+  group now holds a single leaf net.
+- `tests/formal/prove.sh` runs SBY on one core, and a failing prove task
+  keeps its cover task from starting, so such a run ends only at the
+  script's 1,800 s time-out, which counts as a failure.
 - The ECO's own timing figures after its route do not match the final
   report's extraction of the same wiring (setup 5.5 against 13.6 ps in
   release-2); the stage's decisions after a route are taken on the final
