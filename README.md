@@ -38,6 +38,10 @@ The integration notes (`doc/integration.rst`) tell a chip team how to use it.
 
 ![Layout of majuro_adt](runs/layout.png)
 
+The picture is release-3's layout after its first ECO pass (95d7ffe), the
+standard cells coloured by unit, without routing, drawn by
+`scripts/layout_picture.py`.
+
 release-1 ran in a clean clone with `build/` an empty folder, `make
 flow-all` at commit 5ecc891 up to the routed database (`runs/release-1.rst`).
 release-2 copied its routed database into a new clean clone and ran the ECO
