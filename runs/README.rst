@@ -249,6 +249,30 @@ its own, in the file of the run's name.
      - n/a
      - n/a
      - not read
+   * - release-3 (global route)
+     - trial of release 1.2 in a clean clone: global route and repair
+     - +0.9
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - not read
+   * - release-3 (routed)
+     - detailed route, flow's view on the final report's SPEF
+     - +3.0
+     - 0
+     - -7.2
+     - 0
+     - 0
+     - not read
+   * - release-3 (ECO pass 1)
+     - 61 swaps and 23 hold buffers, routed again from the guides; stopped in pass 2
+     - -9.0
+     - -9.3
+     - +6.5
+     - 0
+     - 0
+     - not read
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -276,3 +300,5 @@ its own; release-2's pass 1 is timed on its final report's SPEF, which pass
 cts-5 ran the RTL with unit clock gates from synthesis in a folder of its
 own; its row is B2d, the last of the trials recorded in its file, in the
 flow's view after the hook's repair.
+release-3's pass 1 row is timed on its final report's SPEF, as pass 2 read
+it; the run was stopped in pass 2 and gave no sign-off verdict.
