@@ -78,6 +78,12 @@ export PLACE_DENSITY_LB_ADDON        = 0.2
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
+# Repair slew to 75% of the limit, after placement and after global routing.
+# A configuration decode net of 89 loads, under the limit on the global
+# route's estimate, came out of routing 3.7% over it, which only a new route
+# could mend (release-3). At 25% the repair splits it before routing.
+export SLEW_MARGIN = 25
+
 # Clock tree
 # Port budgets follow the built tree, so timing repair after the tree runs
 # in the hook, once the SDC has been read again. The hold margin covers the

@@ -361,8 +361,11 @@ foreach net [$block getNets] {
 # Repair on incremental global routes
 remove_fillers
 global_route -start_incremental
+
+# Repair slew and capacitance on the extracted figures without the flow's
+# margin, which stands for the estimate's error before routing
 if {$design_failing} {
-    repair_design_helper
+    repair_design -verbose
 }
 
 # Repair hold to the ECO's margin, not the flow's 10 ps, which stands for
