@@ -88,11 +88,17 @@ slew swap left 31 violations, whose drivers the swaps may not touch, so the
 stage ran the flow's slew repair, which added a buffer, and began to route
 the whole design again. The run was stopped there.
 
-The flow repairs slew without a margin (a listed weakness since release
-1.0), and the configuration's decode nets, spread now over the capture and
-normalizer band where its registers sit, came out of routing just over the
-limit. The next run takes ``SLEW_MARGIN`` in the flow's settings, so that
-the repair before routing leaves room for the extraction.
+The flow repaired slew without a margin (a listed weakness since release
+1.0). The failing loads all hang on one net of 89 loads,
+``u_config/net3955``, driven by a BUFx10 across the band where the
+configuration registers sit, which the global route's estimate kept under
+the limit. On cts-5's placement the global route's repair was run again
+with a margin: at 10% it buffered 8 nets (16 buffers) but not this one, and
+at 25% it buffered 35 nets (69 buffers, +0.1% area), this one among them
+(61 loads left on a BUFx16f), with setup and hold unchanged (+0.9 and
++10.1 ps). e08f321 sets ``SLEW_MARGIN = 25`` for the placement and global
+route repairs, and the ECO stage's own slew repair, which works on
+extracted figures, runs without it.
 
 Proofs at 95d7ffe
 -----------------
