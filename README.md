@@ -221,8 +221,10 @@ Weaknesses that stay listed:
   modules they wrap, because the solver's free inputs must be ports of its
   top, and `duplicates` reports them.
 - The scan enable's slew into eight clock gates came out 0.9 ps over the
-  Liberty limit after routing, and the ECO stage mended it by a swap. The
-  flow repairs slew without a margin.
+  Liberty limit after routing in release 1.1, and the ECO stage mended it by
+  a swap. In release-3 a configuration decode net came out 3.7% over, which
+  no swap could mend. The flow now repairs slew to 75% of the limit before
+  routing (e08f321); no routed run has shown yet that this is enough.
 - The `clk` skew is met by the ECO's trim on the routed database (40.8 ps),
   not by the tree: the branches balanced on placement estimates still spread
   to about 54 ps once routed. The trim stopped 0.8 ps short of its own 40 ps
