@@ -262,14 +262,17 @@ foreach column [lsort -integer [dict keys $srams]] {
 puts "clock_report: every SRAM clock is at or ahead of its weight registers, below its column's unit gate"
 
 # Count the hold buffers that timing repair inserted
+# Buffers inserted below a module take its path in their name.
+proc is_hold_buffer {inst} {
+    return [regexp {(^|/)hold\d+$} [$inst getName]]
+}
+
 set hold 0
 set tree 0
 foreach inst [$block getInsts] {
-    # Buffers inserted below a module take its path in their name
-    set name [$inst getName]
-    if {[regexp {(^|/)hold\d+$} $name]} {
+    if {[is_hold_buffer $inst]} {
         incr hold
-    } elseif {[regexp {(^|/)(clkbuf|clkload|delaybuf)} $name]} {
+    } elseif {[regexp {(^|/)(clkbuf|clkload|delaybuf)} [$inst getName]]} {
         incr tree
     }
 }
@@ -291,11 +294,11 @@ foreach class {"SRAM input" "output port" "flop data" "scan, same leaf" "scan, s
     dict set classes $class 0
 }
 foreach inst [$block getInsts] {
-    if {![regexp {(^|/)hold\d+$} [$inst getName]]} {
+    if {![is_hold_buffer $inst]} {
         continue
     }
     set source [net_driver [[$inst findITerm A] getNet]]
-    if {$source ne "NULL" && [regexp {(^|/)hold\d+$} [$source getName]]} {
+    if {$source ne "NULL" && [is_hold_buffer $source]} {
         continue
     }
 
@@ -311,7 +314,7 @@ foreach inst [$block getInsts] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            if {[regexp {(^|/)hold\d+$} [[$iterm getInst] getName]]} {
+            if {[is_hold_buffer [$iterm getInst]]} {
                 lappend pending [$iterm getInst]
             } else {
                 lappend loads $iterm
