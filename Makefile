@@ -13,7 +13,7 @@ include flow/flow.mk
 
 .PHONY: help model cases bench mutants coverage function reset-x shares-synth shares-final \
         utilization early ci signoff signoff-run measure handoff scan-shift power-workloads clock-report \
-        layout-picture
+        exception-endpoints layout-picture
 
 help:
 	@echo "make ci         checks that CI runs: model, cases, bench, mutants, flow to global placement, early sign-off"
@@ -101,6 +101,10 @@ clock-report:
 
 power-workloads:
 	scripts/power_workloads.sh $(FINAL)
+
+# Endpoints under each timing exception of both modes
+exception-endpoints:
+	DESIGN_FILE=$(FINAL) SPEF_FILE=$(FINAL:.odb=.spef) openroad -exit -no_init -threads 4 scripts/exception_endpoints.tcl
 
 # Layout picture
 layout-picture:

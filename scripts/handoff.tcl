@@ -19,35 +19,14 @@ file mkdir $out/work
 
 # Read the final layout with this corner's libraries only
 # The clock gates' clock arcs are read from copies without their when
-# condition. OpenSTA passes no clock edge through an ICG cell whose SE is
-# held at 1, so in shift mode the gated registers would drop out of the mean
-# clock arrival that the port budgets refer to, whereas sign-off times them.
+# condition, so that the gated registers stay in the mean clock arrival that
+# the port budgets refer to in shift mode.
+source scripts/util_liberty.tcl
 foreach lib $::env(LIB_FILES) {
     if {[string match *SEQ* [file tail $lib]]} {
-        set file [open $lib]
-        set lines {}
-        set removed 0
-        set group ""
-        foreach line [split [read $file] \n] {
-            if {[regexp {^\s*(\w+)\s*\(.*\)\s*\{} $line -> group]} {
-                set arc ""
-            }
-            regexp {^\s*timing_type : (\w+);} $line -> arc
-            if {$group eq "timing" && [string match combinational* $arc]
-                    && [regexp {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $line]} {
-                incr removed
-                continue
-            }
-            lappend lines $line
+        if {[catch {ungated_liberty $lib $out/work} lib]} {
+            fail $lib
         }
-        close $file
-        if {!$removed} {
-            fail "no clock gate arc with a when condition in $lib"
-        }
-        set lib $out/work/[file tail $lib]
-        set file [open $lib w]
-        puts -nonewline $file [join $lines \n]
-        close $file
     }
     read_liberty $lib
 }
