@@ -459,7 +459,14 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Time the result on fresh parasitics, once the database is written,
-# because extraction drops the router's patches
+# because extraction drops the router's patches. The extraction is read back
+# at each corner, since the timer keeps the SPEF read at the start and
+# ignores extract_parasitics (release-3's pass 1 showed setup +3.0 ps here,
+# the old route's figure, against -9.0 ps on its final report).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+}
 eco_figures after
