@@ -65,23 +65,30 @@ if [ -n "${target:-}" ]; then
 fi
 
 # Prove, and for a control run the proof alone
-tasks=
-if [ "$expect" = FAIL ] && grep -q '^\[tasks\]' "$here/$proof.sby"; then
-  tasks=prove
-fi
-echo "prove $name: running $proof.sby ${tasks:+task $tasks }(at most $seconds s), expecting $expect"
+# Each task runs in an sby call of its own, since sby waits out its time-out
+# after a failing task when another is still queued.
+mapfile -t tasks < <(sed -n '/^\[tasks\]/,/^\[/{/^\[/d;/^[[:space:]]*$/d;p}' "$here/$proof.sby")
+[ ${#tasks[@]} -gt 0 ] || tasks=(all)
+[ "$expect" = FAIL ] && [ "${tasks[0]}" != all ] && tasks=(prove)
+echo "prove $name: running $proof.sby, tasks ${tasks[*]} (at most $seconds s), expecting $expect"
 start=$SECONDS
-(cd "$build" && timeout "$seconds" sby -j 1 -f "$proof.sby" $tasks >sby.log 2>&1)
-status=$?
-grep -E '\] (summary: .*(returned|reached|failed|successful)|DONE)' "$build/sby.log" \
-  | sed 's/^SBY *[0-9:]* \[\([^]]*\)\] /  \1: /; s/summary: //'
-[ $status -eq 124 ] && fail "timed out after $seconds s, see $build/sby.log"
-mapfile -t verdicts < <(sed -n 's/.*\] DONE (\([A-Z]*\), rc=.*/\1/p' "$build/sby.log")
-[ ${#verdicts[@]} -gt 0 ] || fail "no verdict from sby (exit $status), see $build/sby.log"
 verdict=PASS
-for each in "${verdicts[@]}"; do
-  [ "$each" = PASS ] || verdict=$each
+for task in "${tasks[@]}"; do
+  log=$build/sby-$task.log
+  left=$((seconds - (SECONDS - start)))
+  [ $left -gt 0 ] || fail "timed out after $seconds s before task $task"
+  (cd "$build" && timeout "$left" sby -j 1 -f "$proof.sby" ${task/#all/} >"$log" 2>&1)
+  status=$?
+  grep -E '\] (summary: .*(returned|reached|failed|successful)|DONE)' "$log" \
+    | sed 's/^SBY *[0-9:]* \[\([^]]*\)\] /  \1: /; s/summary: //'
+  [ $status -eq 124 ] && fail "timed out after $seconds s, see $log"
+  mapfile -t verdicts < <(sed -n 's/.*\] DONE (\([A-Z]*\), rc=.*/\1/p' "$log")
+  [ ${#verdicts[@]} -gt 0 ] || fail "no verdict from sby (exit $status), see $log"
+  for each in "${verdicts[@]}"; do
+    [ "$each" = PASS ] || verdict=$each
+  done
+  [ "$verdict" = PASS ] || break
 done
 echo "prove $name: sby says $verdict in $((SECONDS - start)) s"
-[ "$verdict" = "$expect" ] || fail "expected $expect, see $build/sby.log"
+[ "$verdict" = "$expect" ] || fail "expected $expect, see $build/sby-*.log"
 echo "prove $name: PASS"
