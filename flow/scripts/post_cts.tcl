@@ -153,7 +153,6 @@ for {set round 1} {$round <= 8} {incr round} {
 
     # Put each leaf gate's buffers beside it
     set counts [dict create]
-    set by_net [dict create]
     set added 0
     dict for {key arrival} $latest {
         set count [expr {int(($target - $arrival + 12.0) / 25.0)}]
@@ -165,7 +164,6 @@ for {set round 1} {$round <= 8} {incr round} {
         }
         if {[string match "leaf *" $key]} {
             dict set counts $key $count
-            dict lappend by_net [[[lindex [dict get $heads $key] 0] getNet] getName] $key
             continue
         }
         set gate [$block findInst $key]
@@ -184,30 +182,22 @@ for {set round 1} {$round <= 8} {incr round} {
         }
     }
 
-    # Share the registers' buffers where they hang on one net
-    dict for {net_name keys} $by_net {
-        set shared [tcl::mathfunc::min {*}[lmap key $keys {dict get $counts $key}]]
-        set groups [list [list $keys $shared]]
-        foreach key $keys {
-            lappend groups [list [list $key] [expr {[dict get $counts $key] - $shared}]]
+    # Put each leaf net's buffers at the middle of its registers
+    dict for {key count} $counts {
+        set iterms [dict get $heads $key]
+        set pins [lmap iterm $iterms {get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"}]
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] inst_x inst_y
+            set x [expr {$x + double($inst_x) / $dbu / [llength $iterms]}]
+            set y [expr {$y + double($inst_y) / $dbu / [llength $iterms]}]
         }
-        foreach group $groups {
-            lassign $group keys count
-            set iterms [concat {*}[lmap key $keys {dict get $heads $key}]]
-            set pins [lmap iterm $iterms {get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"}]
-            set x 0.0
-            set y 0.0
-            foreach iterm $iterms {
-                lassign [[$iterm getInst] getLocation] inst_x inst_y
-                set x [expr {$x + double($inst_x) / $dbu / [llength $iterms]}]
-                set y [expr {$y + double($inst_y) / $dbu / [llength $iterms]}]
-            }
-            set cell [expr {[llength $iterms] > 1 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-            for {set buffer 0} {$buffer < $count} {incr buffer} {
-                insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] \
-                    -load_pins $pins -location [list $x $y] -buffer_name clkbuf_balance
-                incr added
-            }
+        set cell [expr {[llength $iterms] > 1 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] \
+                -load_pins $pins -location [list $x $y] -buffer_name clkbuf_balance
+            incr added
         }
     }
     puts [format "Clock balance round %d: flops at %.1f to %.1f ps, %d delay buffers added" \
