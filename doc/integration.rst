@@ -9,13 +9,13 @@ and the crossing number to the decision logic on its east edge. The ports, the
 register map and the ring frame are in the Majuro-ADT interface document, and
 the function in the Majuro-ADT specification.
 
-Figures are those of release-2, the run of release 1.1, unless a table
-names an earlier run. release-2 repeated only the ECO stage of release-1,
-the run of release 1.0, so release 1.1 keeps its pins, supply straps, scan
-chains, placement and clock tree, apart from ten added hold buffers and
-cells moved to another threshold voltage; its wiring was routed again.
-The figures are collected in the tables marked with the run, and each is
-taken from the final layout unless the table says otherwise.
+Figures are those of release-4, the run of release 1.2, unless a table
+names an earlier run. Release 1.2 keeps the ports, pins, outline, supply
+straps and views of release 1.1, and adds unit clock gates inside the macro,
+which lengthen the clock insertion delay and cut the idle power. Its layout
+was built anew from synthesis. The figures are collected in the tables
+marked with the run, and each is taken from the final layout unless the
+table says otherwise.
 
 Views
 -----
@@ -205,7 +205,7 @@ straps. The drop figures below assume ideal supplies on all 26 shapes of
 each net over their whole length, so the drop of your grid up to the straps
 adds to them.
 
-.. list-table:: Static drop, release-2
+.. list-table:: Static drop, release-4
    :header-rows: 1
 
    * - Figure
@@ -213,15 +213,15 @@ adds to them.
    * - supply
      - 0.7 V (typical corner)
    * - power assumed
-     - 73.3 mW on the full workload: 21.6 mW in the standard cells and
+     - 73.2 mW on the full workload: 21.5 mW in the standard cells and
        51.7 mW in the SRAMs (their Liberty view's 23.7 mW plus 3.5 mW
        added for each SRAM)
    * - current
      - about 105 mA in each net
    * - worst drop, ``VSS``
-     - 1.20% (8.4 mV)
+     - 1.11% (7.8 mV)
    * - worst drop, ``VDD``
-     - 0.93% (6.5 mV)
+     - 1.20% (8.4 mV)
    * - limit inside the macro
      - 3% per rail
 
@@ -233,7 +233,20 @@ Clocks
 inside the macro from the ``clk`` and ``ring_clk`` pins. Balance your tree to
 the insertion delays below. The timing models already contain them.
 
-.. list-table:: Clock arrival at the registers, release-2
+Inside the macro ``clk`` is gated in two levels. A unit clock gate for each
+of the eight columns and one for the configuration registers stop the whole
+tree of their unit while it has nothing to do, and the leaf gates below them
+clock the register banks. Delay buffers balance the branches, inside a
+column below its leaf gates and elsewhere ahead of them. Between filled
+crossings only the tree above the unit gates, the leaf gates of the other
+units and about 40 free flops are clocked, so the macro's clock load on your
+tree is the same in every cycle, while its own power follows the traffic.
+Since release 1.2 every ``clk`` register of a column or of the
+configuration sits behind its unit gate, and the other branches are
+balanced to them, so the mean insertion delay at the slow corner is 66 ps
+longer than in release 1.1 (418.7 against 352.5 ps).
+
+.. list-table:: Clock arrival at the registers, release-4
    :header-rows: 1
 
    * - Clock
@@ -243,49 +256,51 @@ the insertion delays below. The timing models already contain them.
      - Skew among the flops (ps)
    * - ``clk``
      - slow
-     - 352.5
-     - 359.8, 378.3, 400.7
-     - 40.8
+     - 418.7
+     - 427.8, 450.7, 474.4
+     - 46.6
    * - ``clk``
      - typical
-     - 264.2
+     - 308.4
      - not reported
      - not reported
    * - ``clk``
      - fast
-     - 213.1
-     - 187.1, 198.5, 212.3
-     - 25.2
+     - 244.1
+     - 214.0, 226.6, 244.8
+     - 30.8
    * - ``ring_clk``
      - slow
-     - 189.1
-     - 106.1, 204.5, 213.0
-     - 106.8
+     - 187.7
+     - 102.2, 202.9, 212.5
+     - 110.3
    * - ``ring_clk``
      - typical
-     - 140.4
+     - 138.4
      - not reported
      - not reported
    * - ``ring_clk``
      - fast
-     - 112.6
-     - 57.2, 104.2, 108.7
-     - 51.5
+     - 110.4
+     - 53.5, 102.1, 107.4
+     - 53.9
 
 The mean arrival comes from sign-off's clocks check. It is taken midway
 between the early and late arrival at the registers, leaving out the clock
 gates and the SRAMs. The flop columns come from ``scripts/clock_report.tcl``
 on the final layout, with late arrivals at the slow corner and early ones at
-the fast corner, over the 7,298 flops on ``clk`` and 189 on ``ring_clk``. The
-typical corner was not in that report. The 188 registers on ``clk`` port paths
-lie within 16.1 ps of the mean at the slow corner, 14.8 ps at the typical and
-13.1 ps at the fast corner, against a limit of 44.55 ps. The early
-``ring_clk`` flops are its ungated registers, the ring request and the reset
+the fast corner, over the 7,305 flops on ``clk`` and 189 on ``ring_clk``. The
+typical corner was not in that report. The ``clk`` skew of 46.6 ps at the
+slow corner is over the 44.55 ps that the project aims for, and is an open
+item of release 1.2. The 186 registers on ``clk`` port paths lie within
+21.9 ps of the mean at the slow corner, 19.3 ps at the typical and 16.5 ps
+at the fast corner, against a limit of 44.55 ps. The early ``ring_clk``
+flops are its ungated registers, the ring request and the reset
 synchronizers, which the tree does not delay to the gated ones. Sign-off's
-summary figure ``clock_skew_ns`` (97.8 ps) is the largest spread of any one
+summary figure ``clock_skew_ns`` (101.1 ps) is the largest spread of any one
 clock's register arrivals, taken midway between early and late without the
 SRAM clock pins, and belongs to these ``ring_clk`` registers at the slow
-corner. On the same measure the ``clk`` flops spread 38.8 ps.
+corner.
 
 Timing at the ports
 -------------------
@@ -297,7 +312,7 @@ corner. The table does this for the ``clk`` ports, in ps after the rising
 edge at the ``clk`` pin. The ring and scan ports take 40% of their clock's
 period on each side, from that clock's mean arrival in the same way.
 
-.. list-table:: Port windows at the clk pin, release-2
+.. list-table:: Port windows at the clk pin, release-4
    :header-rows: 1
 
    * - Corner
@@ -306,24 +321,27 @@ period on each side, from that clock's mean arrival in the same way.
      - ``east_*`` valid by
      - ``east_*`` changes no earlier than
    * - slow
-     - 752.5
-     - 352.5
-     - 798.5
-     - 352.5
+     - 818.7
+     - 418.7
+     - 864.7
+     - 418.7
    * - typical
-     - 664.2
-     - 264.2
-     - 710.2
-     - 264.2
+     - 708.4
+     - 308.4
+     - 754.4
+     - 308.4
    * - fast
-     - 613.1
-     - 213.1
-     - 659.1
-     - 213.1
+     - 644.1
+     - 244.1
+     - 690.1
+     - 244.1
 
-The worst hold slack of the macro is +8.4 ps at the fast corner, from the
-register ``u_config/cfg_wdata[61]`` into the SRAM of column 2, so every port
-path has at least that (release-2). Keep every input stable until the time in the table.
+The windows moved later by the longer insertion delay, 66 ps at the slow
+corner against release 1.1, and keep their width. The worst hold slack of
+the macro is +8.2 ps at the fast corner, from the register
+``u_activation/gen_hidden1[0].bank[19]`` into a scan input, so every port
+path has at least that (release-4). Keep every input stable until the time
+in the table.
 
 The resets are asynchronous and are bounded to one core period (891 ps) from
 their pins into the reset synchronizers. ``scan_en`` and ``scan_mode`` are
@@ -410,7 +428,7 @@ synchronizers so that the internal resets follow the reset pins) and
 ``scan_en`` is 1 every clock gate passes its clock and the SRAMs are neither
 read nor written. ``scripts/scan_shift.sh`` flushed every chain of the final
 netlist at 10 ns and found all 2,048 SRAM words unchanged (rebuild-1,
-release-1 and release-2).
+release-1, release-2 and release-4).
 Capture cycles (``scan_en`` = 0 with ``scan_mode`` = 1) have no timing mode
 of their own.
 
@@ -439,11 +457,11 @@ Workload power
 The testbench's three workloads are described in the specification, section
 Workloads. Cell and SRAM power below are from ``scripts/power_workloads.sh``
 at the typical corner with the final parasitics and each workload's own
-activity (release-2). The SRAM figure is the SRAM Liberty view's power, an
+activity (release-4). The SRAM figure is the SRAM Liberty view's power, an
 estimate, since the view is typical-only. Sign-off's IR analysis adds
 3.5 mW for each SRAM on top of it.
 
-.. list-table:: Workload power, release-2
+.. list-table:: Workload power, release-4
    :header-rows: 1
 
    * - Workload
@@ -453,23 +471,26 @@ estimate, since the view is typical-only. Sign-off's IR analysis adds
      - Cells against full
      - Total against full
    * - full
-     - 21.603
-     - 23.673
-     - 45.275
+     - 21.456
+     - 23.713
+     - 45.168
      - 100%
      - 100%
    * - fill
-     - 16.643
-     - 17.784
-     - 34.427
-     - 77.0%
-     - 76.0%
+     - 16.069
+     - 17.814
+     - 33.882
+     - 74.9%
+     - 75.0%
    * - idle
-     - 3.167
+     - 1.318
      - 1.031
-     - 4.198
-     - 14.7%
-     - 9.3%
+     - 2.349
+     - 6.1%
+     - 5.2%
 
-The project's targets apply to the cell power: idle at most 15% and fill at
-most 80% of full.
+The project's targets apply to the cell power: idle at most 10% and fill at
+most 80% of full, with full load no higher than release 1.1's 21.603 mW. In
+idle the unit gates stop the columns' and the configuration's trees, so the
+macro draws 1.8 mW less than in release 1.1 (3.167 mW of cell power). Your
+supply design need not change, since the full-load figures fell a little.

@@ -724,16 +724,16 @@ both held at 0.
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-Sign-off counts 16 exceptions, eight in each mode, and 5,368 excepted
-endpoints against 31,940 timed endpoints (signoff-3). Both totals add the two
+Sign-off counts 16 exceptions, eight in each mode, and 5,400 excepted
+endpoints against 31,986 timed endpoints (release-4). Both totals add the two
 modes, and an endpoint is counted once for each exception that covers it, so
 the bound and the hold exception of one path count it twice. Case analysis
 counts as an exception but covers no endpoint in that figure. The endpoints
-below are those that sign-off found for each exception on the final layout of
-rebuild-1. A separate count with OpenSTA on the same layout and its SPEF, with
-the Liberty that sign-off reads, gave the same figures. The flow-only
-exception is not in the sign-off count. Its endpoints were counted on that
-layout in the flow's view.
+below are those of each exception on the final layout of release-4, counted
+with ``scripts/exception_endpoints.tcl`` (``make exception-endpoints``) on
+its SPEF with the Liberty that sign-off reads, and they add up to sign-off's
+total. The flow-only exception is not in the sign-off count. Its endpoints
+were counted on that layout in the flow's view.
 
 .. list-table::
    :header-rows: 1
@@ -821,14 +821,14 @@ layout in the flow's view.
      - ``set_max_delay 891 -ignore_clock_latency``
      - ``rst_n``, ``ring_rst_n``
      - any
-     - 2,377
+     - 2,393
      - With the synchronizers bypassed, the resets reach every synchronously
        reset register directly.
    * - shift
      - ``set_false_path -hold``
      - ``rst_n``, ``ring_rst_n``
      - any
-     - 2,377
+     - 2,393
      - The resets are asynchronous to both clocks.
    * - shift
      - ``set_max_delay 891 -ignore_clock_latency``
@@ -859,8 +859,11 @@ In functional mode the resets reach six endpoints: the asynchronous clears of
 the two flops of each reset synchronizer, and the test-mode input of each
 reset multiplexer, where case analysis stops the path. In shift mode
 ``scan_mode`` = 1 passes the reset ports straight to the synchronously reset
-registers, which gives 2,246 data pins, 127 clock-gate enables and the four
-clears.
+registers, which gives 2,253 data pins, 136 clock-gate enables (the nine
+unit gates among them) and the four clears. Release 1.1 had 2,246 and 127:
+besides the unit gates, the ``result_write`` registers of columns 1 to 7
+are now registers of their own, where synthesis had merged them into
+column 0's before each column had its own clock.
 
 From ``clk`` to ``ring_clk`` the crossings end at the 66 frame bits that take
 the core's result and status, at the acknowledge synchronizer and, in
@@ -890,5 +893,5 @@ low, and it is not loaded again before the ring side has seen the acknowledge
 fall. The core writes the result and status no later than the ``clk`` edge
 that raises the acknowledge, and starts no new command before the acknowledge
 has fallen. Sign-off's crossings check confirms the structure of all 155
-crossings (signoff-3), and the testbench checks every transfer end to end, but
+crossings (release-4), and the testbench checks every transfer end to end, but
 no assertion checks the stability of the held word or the result on its own.

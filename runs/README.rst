@@ -273,6 +273,46 @@ its own, in the file of the run's name.
      - 0
      - 0
      - not read
+   * - release-4 (global route)
+     - release 1.2 from a clean clone of f69466a: global route and repair
+     - +3.6
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - not read
+   * - release-4 (routed)
+     - detailed route, flow's view on the final report's SPEF
+     - +2.0
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - not read
+   * - release-4 (pass 1)
+     - ECO pass ``eco_route``: 28 swaps and 3 hold buffers, routed again from the guides
+     - +9.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - not read
+   * - release-4 (pass 2)
+     - ECO pass ``eco``: clock trim (2 swaps) and 2 hold swaps, wiring unchanged
+     - +9.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9853.2
+   * - release-4 (sign-off)
+     - sign-off of pass 2 with --record and with --release, SIGNOFF PASS; ``clk`` skew 46.6 ps misses the 44.55 ps aim
+     - +9.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9853.2
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -302,3 +342,7 @@ own; its row is B2d, the last of the trials recorded in its file, in the
 flow's view after the hook's repair.
 release-3's pass 1 row is timed on its final report's SPEF, as pass 2 read
 it; the run was stopped in pass 2 and gave no sign-off verdict.
+
+release-4 is the run of release 1.2. Its pass-1 row is timed on the final
+report's SPEF, as pass 2 read it, and its pass-2 row on the same SPEF after
+the swaps.

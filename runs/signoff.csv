@@ -4,16 +4,16 @@ majuro_adt,bench_latency_cycles,69
 majuro_adt,bench_latency_spread_cycles,0
 majuro_adt,bench_power_from_ns,76765
 majuro_adt,bench_power_to_ns,79746.3
-majuro_adt,cell_area_um2,9680.3
+majuro_adt,cell_area_um2,9853.16
 majuro_adt,core_area_um2,26260.8
 majuro_adt,die_area_um2,28146.9
-majuro_adt,excepted_endpoints,5368
+majuro_adt,excepted_endpoints,5400
 majuro_adt,exceptions,16
-majuro_adt,hold_slack_ns,0.008429
+majuro_adt,hold_slack_ns,0.008169
 majuro_adt,max_delays_ns,0.891
 majuro_adt,period_ns,0.891
-majuro_adt,power_mw,73.276
-majuro_adt,setup_slack_ns,0.013673
-majuro_adt,synth_cells,71373
-majuro_adt,timed_endpoints,31940
-majuro_adt,wire_length_um,369413
+majuro_adt,power_mw,73.1688
+majuro_adt,setup_slack_ns,0.009653
+majuro_adt,synth_cells,72094
+majuro_adt,timed_endpoints,31986
+majuro_adt,wire_length_um,370783

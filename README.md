@@ -1,32 +1,29 @@
 # Majuro-ADT
 
-This is **release 1.1** of `majuro_adt`, laid out at commit e27b6cb. Its
-run, release-2, repeated the ECO stage on release-1's routed database in a
-clean clone and gives **SIGNOFF PASS** with `--release` (29 checks passed;
-frozen, antenna, rebuilt, levels and faults not applicable), with every own
-script passing and the hand-off views written and checked. New in 1.1: the
-ECO stage adds hold buffers and routes them clean, and trims the clock tree
-by threshold-voltage swaps on the routed database, so that the `clk` skew at
-the slow corner is 40.8 ps (53.3 ps in release 1.0, aimed for: at most
-44.55 ps) and the worst hold slack at sign-off is +8.4 ps (+2.8 ps), over
-the flow's 8 ps margin. Release 1.0 closed the balanced clock tree below the
-clock gates, scan chains ordered along it (hold buffers from 3,431 to 659),
-the reconciled power figures, proofs for the three surviving mutants, the
-timing exceptions listed in the specification, the hand-off views with
-their own check, and the integration notes.
+This is **release 1.2** of `majuro_adt`, laid out at commit f69466a. Its
+run, release-4, is one `make signoff` in a clean clone of that commit with
+`build/` empty, every stage rebuilt from synthesis to the ECO's GDS in 3 hours
+42 minutes on eight threads. It gives **SIGNOFF PASS** with `--release` (29
+checks passed; frozen, antenna, rebuilt, levels and faults not applicable),
+`make handoff` wrote and checked every view (33 items), and `make proofs`
+passed all ten items. Every own script passes but one: `clk` skew is 46.6 ps
+at the slow corner against the 44.55 ps aimed for, so release 1.2 is **not
+signed off** in the project's sense, and the item stands in
+`signoff/pending` (see Open items). Release 1.1 (e27b6cb, release-2)
+remains the last release with every own target met.
 
-Release 1.2, under way, cuts idle power at its cause. In release-2's idle
-workload 83% of the cell power was the clock tree above the clock gates,
-which switches whatever the gates do (`runs/power-2.rst`). The RTL now has
-a unit clock gate per column and one over the configuration registers, above
-their leaf gates (the specification's Clocking section, reviewed before the
-RTL as R19 to R26 of the design review), and the flow balances the column
-branches below their leaf gates (`runs/cts-5.rst`). At the clock tree stage
-idle power fell from 14.8% to 6.1% of full load and full load from 21.779 to
-21.569 mW, with the `clk` skew at 37.9 ps (39.3 ps). release-3 is a trial of
-`make signoff` from a clean clone at 95d7ffe (`runs/release-3.rst`); release
-1.2 is not declared yet, and the targets table and the integration notes
-below still describe release 1.1.
+New in 1.2: idle power is recovered at its cause. In release 1.1 the idle
+workload took 14.7% of full-load cell power, 83% of it in the clock tree above
+the clock gates, which switches whatever the gates do (`runs/power-2.rst`).
+The RTL now has a unit clock gate for each column and one for the
+configuration registers, above their leaf gates, and the flow balances the
+column branches below their leaf gates (`runs/cts-5.rst`). Idle cell power
+fell from 3.167 to 1.318 mW, 6.1% of full load (at most 10%), full load from
+21.603 to 21.456 mW and fill from 77.0% to 74.9% of full load. The change was
+written into the specification's Clocking section and reviewed there before
+the RTL (R19 to R26 of the design review). Function, outline, ports, pins and
+the hand-off views are as in release 1.1; the mean insertion delay of `clk`
+is 66 ps longer at the slow corner (see the integration notes).
 
 Majuro-ADT is the anomaly-detection autoencoder trigger engine of a Level-1
 global trigger ASIC. Every LHC crossing it takes the 16 objects of the object
@@ -38,52 +35,47 @@ The integration notes (`doc/integration.rst`) tell a chip team how to use it.
 
 ![Layout of majuro_adt](runs/layout.png)
 
-The picture is release-3's layout after its first ECO pass (95d7ffe), the
-standard cells coloured by unit, without routing, drawn by
-`scripts/layout_picture.py`.
+The picture is release-4's final layout (f69466a), the standard cells
+coloured by unit, without routing, drawn by `scripts/layout_picture.py`.
 
-release-1 ran in a clean clone with `build/` an empty folder, `make
-flow-all` at commit 5ecc891 up to the routed database (`runs/release-1.rst`).
-release-2 copied its routed database into a new clean clone and ran the ECO
-stage of `make flow-eco` there: pass 1 at 86f913f, pass 2 at e27b6cb, then
-`make signoff-run` with `--record`, `signoff run --release`, `make measure`
-and `make handoff` at e27b6cb (`runs/release-2.rst`). Between 5ecc891 and
-e27b6cb the flow's inputs ahead of the ECO stage did not change
-(`flow/config.mk`, the hooks, the constraints, the RTL and its file list).
-After release-2 the clock trim was changed to leave SLVT twins out (it
-had taken none), and the clock procedures of the hooks and scripts were
-shared (752cfab). Run again at 752cfab, the clock tree stage on release-1's
-placement and ECO pass 2 on release-2's pass-1 results wrote the same
-databases, byte for byte. The RTL of release 1.1 was frozen at commit
-e6fb1b8; release 1.2 changes it at 7fbffd4 for the unit clock gates. The die is
-234.792 x 119.88 um (28,147 um2, goal at most 28,200) with a core of
-229.392 x 114.48 um (26,261 um2).
+release-4 ran `make signoff SIGNOFF_FLAGS="--record -j 6"` in a clean clone
+of f69466a, with `signoff run --release`, `make handoff` and `make proofs`
+beside it in the same clone (`runs/release-4.rst`). The commits after
+f69466a change no flow input ahead of the ECO's database: the ECO's closing
+figures are now timed on its own extraction (2d9d5fd), and the clock
+balancing's last step is written as one loop, which wrote the same clock
+tree database (497f543). The RTL of release 1.1 was frozen at commit
+e6fb1b8, and release 1.2 changes it at 7fbffd4 for the unit clock gates.
+The die is 234.792 x 119.88 um (28,147 um2, goal at most 28,200) with a core
+of 229.392 x 114.48 um (26,261 um2).
 
 ## Targets and results
 
-Every figure is from release-2: `signoff` figures from its sign-off runs,
+Every figure is from release-4: `signoff` figures from its `--release` run,
 the rest from the own scripts on its final layout.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +13.7 ps worst setup slack; TNS 0 | `signoff` slack |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | +8.4 ps, from `u_config/cfg_wdata[61]` into the SRAM of column 2; at least 8 ps at every corner and in both modes | `signoff` slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +9.7 ps worst setup slack; TNS 0 | `signoff` slack |
+| Hold at FF, 8 ps uncertainty | slack at least 0, and at least the flow's 8 ps margin | +8.2 ps, from `u_activation/gen_hidden1[0].bank[19]` into a scan input; at least 8 ps at every corner and in both modes | `signoff` slack |
 | Throughput | one score every 28 cycles | 28 cycles per score | `signoff` bench, `+test=workload` |
 | Latency, first beat to algorithm bits | at most 84 cycles, equal for every event | 69 cycles, spread 0 | `signoff` bench, `+test=workload` |
-| Cells | about 50,000; ceiling 100,000 | 71,373 at synthesis, 72,562 placed and routed (no tap or fill) | `scripts/cell_shares.tcl` |
-| Utilization | 54% at the start | 58.6% final (cells with taps and SRAMs) | `scripts/utilization.tcl` |
+| Cells | about 50,000; ceiling 100,000 | 72,094 at synthesis, 74,458 placed and routed (no tap or fill) | `scripts/cell_shares.tcl` |
+| Utilization | 54% at the start | 59.3% final (cells with taps and SRAMs) | `scripts/utilization.tcl` |
 | Die area (goal at RTL freeze) | at most 28,200 um2 | 28,147 um2 | `signoff` goals |
 | Outline | about 2:1, long side east-west | 2.00:1 (core) | `scripts/check_floorplan.tcl` |
 | Signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals end on M7; M8 ring and M9 straps | `signoff` routing |
-| SLVT share | at most 35% of cells | 32.8% synthesized, 27.5% final; no SLVT flop or clock buffer | `scripts/cell_shares.tcl` |
-| Gated flops | at least 90% | 98.7% synthesized, 98.8% final | `scripts/cell_shares.tcl` |
-| Idle power against full load | at most 15% | 14.7% (3.167 of 21.603 mW cell power) | `scripts/power_workloads.sh` |
-| Fill-pattern power against full load | at most 80% | 77.0% (16.643 of 21.603 mW) | `scripts/power_workloads.sh` |
-| Static IR drop per rail, 3.5 mW per SRAM | at most 3% | 1.20% on VSS (8.4 mV), 0.93% on VDD, at 73.3 mW in all, fed at the M9 pins | `signoff` ir |
-| `clk` tree at SS (aimed for: skew at most 44.55 ps) | (own measurement) | insertion 378.3 ps mean, skew 40.8 ps (25.2 ps at FF); SRAM clocks 38.0 to 62.0 ps ahead of their weight registers; 2,079 tree cells; 669 hold buffers, none on SRAM inputs | `scripts/clock_report.tcl` |
-| Clock tree at sign-off | pin slew at most 60 ps, port register skew at most 44.55 ps | 41.1 ps, 16.1 ps | `signoff` clocks |
+| SLVT share | at most 35% of cells | 29.1% synthesized, 23.6% final; no SLVT flop or clock buffer | `scripts/cell_shares.tcl` |
+| Gated flops | at least 90% | 99.3% synthesized, 99.3% final | `scripts/cell_shares.tcl` |
+| Full-load cell power | no higher than release 1.1's 21.603 mW | 21.456 mW | `scripts/power_workloads.sh` |
+| Idle power against full load | at most 10% | 6.1% (1.318 of 21.456 mW cell power); no unit gate passes an edge in the idle window | `scripts/power_workloads.sh` |
+| Fill-pattern power against full load | at most 80% | 74.9% (16.069 of 21.456 mW) | `scripts/power_workloads.sh` |
+| Static IR drop per rail, 3.5 mW per SRAM | at most 3% | 1.20% on VDD (8.4 mV), 1.11% on VSS, at 73.2 mW in all, fed at the M9 pins | `signoff` ir |
+| `clk` tree at SS (aimed for: skew at most 44.55 ps) | (own measurement) | **missed**: skew 46.6 ps (30.8 ps at FF), insertion 450.7 ps mean; SRAM clocks 19.4 to 73.2 ps ahead of their weight registers, each below its column's unit gate; 3,092 tree cells; 966 hold buffers, none on SRAM inputs | `scripts/clock_report.tcl` |
+| Clock tree at sign-off | pin slew at most 60 ps, port register skew at most 44.55 ps | 41.1 ps, 21.9 ps | `signoff` clocks |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the other three proved harmless (`make proofs`, `runs/mutants-1.rst`) | `signoff` mutants |
+| Unit clock gates | every leaf enable and valid-bit change opens its unit gate | proved on the column and configuration modules, two controls failing | `make proofs` |
 | Scan | 16 chains, SRAMs untouched in shift | 16 chains (15 x 486 or 487 on `clk`, 187 on `ring_clk`) flushed; 2,048 SRAM words unchanged | `scripts/scan_shift.sh` |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written and checked (33 items; model port timing within 0.00 ps of flat timing) | `make handoff` |
 
@@ -91,15 +83,49 @@ the rest from the own scripts on its final layout.
 
 Cell power and the SRAMs' power come from `scripts/power_workloads.sh` at
 the typical corner with the final parasitics, and each workload's activity
-from a simulation of the final netlist. The SRAM figures rest on the SRAM's
-typical-only view, so they are estimates. Sign-off's IR analysis adds 3.5 mW
-for each SRAM on top of its view's own power (`runs/power-1.rst`).
+from a simulation of the final netlist (release-4). The SRAM figures rest on
+the SRAM's typical-only view, so they are estimates. Sign-off's IR analysis
+adds 3.5 mW for each SRAM on top of its view's own power (`runs/power-1.rst`).
 
 | Workload | Cells (mW) | Against full | SRAMs, estimate (mW) | Total (mW) |
 |---|---|---|---|---|
-| full | 21.603 | 100% | 23.673 | 45.275 |
-| fill | 16.643 | 77.0% | 17.784 | 34.427 |
-| idle | 3.167 | 14.7% | 1.031 | 4.198 |
+| full | 21.456 | 100% | 23.713 | 45.168 |
+| fill | 16.069 | 74.9% | 17.814 | 33.882 |
+| idle | 1.318 | 6.1% | 1.031 | 2.349 |
+
+Cell power by group against release 1.1 (release-2), from the tool's group
+table of each workload, written by `scripts/power_compare.py`. The clock
+network is the tree, its balancing buffers and the clock gates; leakage is
+that of the three groups.
+
+| Workload | Group | release 1.1 (mW) | release 1.2 (mW) | Change |
+|---|---|---|---|---|
+| full | clock network | 5.622 | 5.374 | -4.4% |
+| full | registers | 5.319 | 5.319 | -0.0% |
+| full | combinational | 10.662 | 10.763 | +0.9% |
+| full | of which leakage | 0.248 | 0.222 | -10.4% |
+| full | cells in all | 21.603 | 21.456 | -0.7% |
+| fill | clock network | 4.836 | 4.204 | -13.1% |
+| fill | registers | 3.975 | 3.962 | -0.3% |
+| fill | combinational | 7.832 | 7.903 | +0.9% |
+| fill | of which leakage | 0.254 | 0.228 | -10.4% |
+| fill | cells in all | 16.643 | 16.069 | -3.5% |
+| idle | clock network | 2.628 | 0.879 | -66.5% |
+| idle | registers | 0.149 | 0.092 | -38.3% |
+| idle | combinational | 0.390 | 0.347 | -11.0% |
+| idle | of which leakage | 0.360 | 0.325 | -9.8% |
+| idle | cells in all | 3.167 | 1.318 | -58.4% |
+| fill | against full | 77.0% | 74.9% | |
+| idle | against full | 14.7% | 6.1% | |
+
+Nearly all of the gain is in the clock network. In idle the unit gates stop
+the columns' and the configuration's trees, and what remains of the clock
+network (0.879 mW) is the balancing buffers ahead of the leaf gates of the
+capture, normalizer, activation and score units (0.645 mW), which switch
+every cycle, and the shared upper tree. Leakage (0.325 mW) is the next part
+of idle power, most of it in the columns' logic. At full load the
+configuration's tree now stops between commands, and the clock network is
+4.4% smaller.
 
 ## Using the repository
 
@@ -112,11 +138,13 @@ testbench (design, bench, coverage and mutants), the four-state reset
 simulation, the flow through global placement with its constraint and
 floorplan checks, the gated-flop and SLVT shares of the synthesized netlist,
 and `signoff run --early` on the placed database. It takes about 20 minutes.
-`make signoff` takes about four and a half hours on eight threads. In
-release-1 the flow took 2 hours 5 minutes to the routed database, 1 hour 44
-minutes of it in detailed routing at a 25.8 GB peak. In release-2 the ECO
-stage took 1 hour 38 minutes, 1 hour 16 minutes of it in routing the design
-again (29.8 GB), and sign-off 29 minutes.
+`make signoff` takes about five hours on eight threads. In release-4 it
+took 4 hours 17 minutes at a 29.6 GB peak: 1 hour 54 minutes to the final
+report of the routed database, 1 hour 37 minutes of it in detailed routing,
+1 hour 49 minutes in the ECO stage, which routed the whole design again for
+three hold buffers, 30 minutes of sign-off and 12 minutes of own
+measurements. `make handoff` took 9 minutes and `make proofs` 24 minutes on
+one core.
 
 | Target | What it does |
 |---|---|
@@ -173,6 +201,8 @@ scripts measure only what it does not:
 | `scripts/scan_shift.sh` | flush of every chain on the final netlist, SRAM contents unchanged | `make scan-shift` |
 | `scripts/power_workloads.sh` | cell and SRAM power of the full, fill and idle workloads with parasitics, and the two ratios | `make power-workloads` |
 | `scripts/check_views.sh` | the hand-off views as an integrator reads them: LEF against the database, each Liberty model in a small top against flat timing, netlist counts, SPEF annotation, stand-alone SDCs | `make check-views`, in `make handoff` |
+| `scripts/exception_endpoints.tcl` | endpoints under each timing exception of both modes, by kind, and sign-off's total | `make exception-endpoints` |
+| `scripts/power_compare.py` | two releases' workload cell power by group (clock network, registers, combinational, leakage) | run by hand on two `power.log` files |
 | `tests/formal/prove.sh` | equivalence or harmlessness of the surviving mutants, and that every enable below a unit clock gate opens it | `make proofs` |
 
 Each was seen to fail once on a bad input (a spoiled database, a rewired chain,
@@ -184,17 +214,27 @@ and needs no script of its own.
 ## Open items
 
 Signed off means SIGNOFF PASS from `signoff` and every own script passing.
-release-2 is signed off in that sense, `--release` included. Still open:
+release-2 (release 1.1) is signed off in that sense, `--release` included.
+release-4 (release 1.2) has SIGNOFF PASS with `--release`, and one own script
+fails. Still open:
 
+- **`clk` skew of release 1.2** (`signoff/pending`, key `clk_skew`): 46.6 ps
+  at the slow corner by `scripts/clock_report.tcl`, against 44.55 ps. The
+  branches balanced on placement estimates spread to 53.9 ps once routed,
+  and the ECO's trim by threshold-voltage swaps found only two swaps within
+  its setup and hold floors (`runs/release-4.rst`). The same flow gave
+  43.9 ps on release-3's route, which differed only in the slew margin.
+  Balancing on global-route parasitics has not been tried yet.
 - **DRC sample**: each sign-off run checks a sample of the die's windows with
-  the kit's deck (58 of 288; 23,186 markers in 20 rules that stock blocks also break are not judged).
+  the kit's deck (58 of 288; 22,217 markers in 19 rules that stock blocks also
+  break are not judged in release-4).
 - **The router's ECO on kept wires**: read back from the database, a route
   that the router finished clean shows it about 800 markers, and its ECO on
   the kept wires left 1,800 to 3,400 that its passes did not clear, also
   with every marked net's wires destroyed (`runs/eco-5.rst`,
   `runs/eco-6.rst`). The cause was not found. The ECO stage therefore routes
   the whole design again from its guides whenever it adds a cell, which
-  costs about 1 hour 20 minutes.
+  costs about 1 hour 35 minutes (three hold buffers in release-4).
 
 Weaknesses that stay listed:
 
@@ -215,46 +255,29 @@ Weaknesses that stay listed:
   power, so its IR figure counts each SRAM at about 6.5 mW.
 - M8 is a ring in the die margin rather than straps across the core, because
   M8 straps over the rows blocked the via stacks from M9 to the rails.
-- The design has 72,552 cells against the plan's estimate of about 50,000;
+- The design has 74,458 cells (release-4) against the plan's estimate of about 50,000;
   eight columns are still the nearest choice (runs/synth-1.rst).
 - The proof wrappers in `tests/formal/` repeat the port lists of the RTL
   modules they wrap, because the solver's free inputs must be ports of its
   top, and `duplicates` reports them.
-- The scan enable's slew into eight clock gates came out 0.9 ps over the
-  Liberty limit after routing in release 1.1, and the ECO stage mended it by
-  a swap. In release-3 a configuration decode net came out 3.7% over, which
-  no swap could mend. The flow now repairs slew to 75% of the limit before
-  routing (e08f321); no routed run has shown yet that this is enough.
-- The `clk` skew is met by the ECO's trim on the routed database (40.8 ps),
-  not by the tree: the branches balanced on placement estimates still spread
-  to about 54 ps once routed. The trim stopped 0.8 ps short of its own 40 ps
-  aim. Sign-off's `clock_skew_ns` figure (97.8 ps in release-2) is the
-  largest spread of any one clock's register arrivals, taken midway between
-  early and late, with the SRAM clock pins left out; it belongs to the 189
-  `ring_clk` registers at the slow corner, and on the same measure the `clk`
-  flops spread 38.8 ps (read from sign-off's per-pin timing tables of
-  release-2 and repeated with OpenSTA on its slow-corner database and SPEF).
-  The `ring_clk` flops outside its two clock gates come about 100 ps
-  ahead of the gated ones, since the tree builder no longer delays them; at
-  20 ns this costs nothing at sign-off.
-- Idle power is 14.7% of full load against the 15% limit in release 1.1
-  (6.1% at release 1.2's clock tree stage, cts-5).
-- With the unit gates the flow's hold repair still leaves paths short after
-  routing: in release-3, 33 endpoints came out under the 8 ps margin, 29 of
-  them `west_*` capture paths up to 17 ps short of the flow's target and the
-  others scan shift paths, so the ECO adds hold buffers (23) and routes the
-  design again. A flow margin of 18 ps in place of 10 took 3,364 hold buffers
-  at the clock tree stage against 783, and was not taken.
-- The unit-gate enables have little setup to spare at global routing (+0.9 ps
-  at a column's unit gate in release-3); sign-off's figure is in the trial's
-  record.
-- After the unit gates, the clock balancing in `flow/scripts/post_cts.tcl`
-  still groups register branches by net for shared buffers, though each
-  group now holds a single leaf net.
-- `tests/formal/prove.sh` runs SBY on one core, and a failing prove task
-  keeps its cover task from starting, so such a run ends only at the
-  script's 1,800 s time-out, which counts as a failure.
-- The ECO's own timing figures after its route do not match the final
-  report's extraction of the same wiring (setup 5.5 against 13.6 ps in
-  release-2); the stage's decisions after a route are taken on the final
-  report's SPEF in the next pass, and the mismatch was not traced.
+- Sign-off's `clock_skew_ns` figure (101.1 ps in release-4) is the largest
+  spread of any one clock's register arrivals, taken midway between early
+  and late, with the SRAM clock pins left out. It belongs to the `ring_clk`
+  registers at the slow corner, whose flops outside its two clock gates come
+  about 100 ps ahead of the gated ones, since the tree builder does not delay
+  them. At 20 ns this costs nothing at sign-off.
+- The flow's hold repair still leaves paths short after routing. In
+  release-4 the routed design came out at +0.9 ps, and after the ECO's swaps
+  three `west_*` capture paths stayed under the 8 ps margin, so the ECO
+  added three hold buffers and routed the design again. The flow's view
+  ended at +6.9 ps and sign-off's at +8.2 ps. A flow margin of 18 ps in place
+  of 10 took 3,364 hold buffers at the clock tree stage against 783, and was
+  not taken.
+- The unit-gate enables have little setup to spare before routing (+2.7 ps
+  after the tree and +3.6 ps at global routing in release-4, on a column's
+  unit gate and a configuration leaf gate); at sign-off the worst setup slack
+  is +9.7 ps.
+- The release-1.1 figures of 2,079 tree cells and 669 hold buffers missed
+  buffers named inside modules; counted again with the current
+  `scripts/clock_report.tcl` on release-2's layout they are 2,206 and 763,
+  nine of them on SRAM inputs.
