@@ -95,13 +95,28 @@ missed on the flow's own figures:
 - The ``clk`` skew at the slow corner is 46.6 ps against 44.55 ps. The
   routed branches spread to 53.9 ps (release-3: 49.8 ps), and the trim found
   only two swaps that narrowed it without taking setup or hold under its
-  floors. The earliest flops are below the configuration's and the
-  normalizer's leaf gates, whose balancing buffers sit ahead of the gates.
+  floors.
 - The worst hold slack in the flow's view is +6.9 ps, under its 8 ps margin,
   on a capture path from the ``west_*`` ports.
 
 Sign-off's own extraction read the hold slack at +8.2 ps (below), so only
-the skew stands in ``signoff/pending``. Pass 1's closing line
+the skew stands in ``signoff/pending``.
+
+The ends of the ``clk`` spread were read on the final database after the
+run (OpenSTA, final SPEF, slow corner). The earliest flops, from 427.8 ps,
+are column branches below their leaf and unit gates (columns 7, 6, 5 and 0),
+each with two or three balancing buffers. The latest, up to 474.4 ps, are the
+normalizer's and the activation's banks, which have no unit gate and take
+their delay from chains of seven to ten LVT ``BUFx2`` ahead of their leaf
+gates. Routed, those chains came out later than the placement estimate had
+put them. The trim can speed a branch up only by a faster twin, and an LVT
+clock buffer has none, since the tree takes no SLVT. It can slow a column
+branch down only at a cell whose whole branch lies in the early half, and
+it found one such cell (an operand bank's buffer in column 2). Its other
+swap sped up a normalizer leaf gate (RVT to LVT), and then it had no
+candidate left.
+Building the balancing chains in RVT, so that the trim can speed them up,
+or balancing on global-route parasitics, are the next attempts. Pass 1's closing line
 above (setup 2.0 ps, hold 8.0 ps) is the old route's timing, as described
 under The ECO's closing figures.
 

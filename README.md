@@ -220,11 +220,14 @@ fails. Still open:
 
 - **`clk` skew of release 1.2** (`signoff/pending`, key `clk_skew`): 46.6 ps
   at the slow corner by `scripts/clock_report.tcl`, against 44.55 ps. The
-  branches balanced on placement estimates spread to 53.9 ps once routed,
-  and the ECO's trim by threshold-voltage swaps found only two swaps within
-  its setup and hold floors (`runs/release-4.rst`). The same flow gave
-  43.9 ps on release-3's route, which differed only in the slew margin.
-  Balancing on global-route parasitics has not been tried yet.
+  branches balanced on placement estimates spread to 53.9 ps once routed.
+  The latest flops are the normalizer's and activation's banks behind
+  chains of LVT balancing buffers ahead of their leaf gates, which the ECO's
+  trim cannot speed up since the tree takes no SLVT, and the trim found only
+  two swaps (`runs/release-4.rst`). The same flow gave 43.9 ps on
+  release-3's route, which differed only in the slew margin. Balancing
+  chains in RVT and balancing on global-route parasitics have not been tried
+  yet.
 - **DRC sample**: each sign-off run checks a sample of the die's windows with
   the kit's deck (58 of 288; 22,217 markers in 19 rules that stock blocks also
   break are not judged in release-4).
