@@ -313,6 +313,14 @@ its own, in the file of the run's name.
      - 0
      - 0
      - 9853.2
+   * - eco-7
+     - ECO pass 2 with the trim past tied branches, on release-4's pass-1 results: 22 clock swaps, ``clk`` skew 39.9 ps
+     - +9.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - not read
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -346,3 +354,5 @@ it; the run was stopped in pass 2 and gave no sign-off verdict.
 release-4 is the run of release 1.2. Its pass-1 row is timed on the final
 report's SPEF, as pass 2 read it, and its pass-2 row on the same SPEF after
 the swaps.
+eco-7 ran ECO pass 2 of a later commit on release-4's pass-1 results in a
+folder of its own, timed on pass 1's SPEF; it went no further.

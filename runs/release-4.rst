@@ -115,8 +115,12 @@ branch down only at a cell whose whole branch lies in the early half, and
 it found one such cell (an operand bank's buffer in column 2). Its other
 swap sped up a normalizer leaf gate (RVT to LVT), and then it had no
 candidate left.
-Building the balancing chains in RVT, so that the trim can speed them up,
-or balancing on global-route parasitics, are the next attempts. Pass 1's closing line
+After the run the trim was changed to take a swap that moves a tied branch
+inward without widening the spread. Run on this release's pass-1 results,
+its pass 2 took 22 swaps and reached 39.9 ps (``runs/eco-7.rst``). That
+database is not release 1.2, and the next release run is the test of the
+fix. Building the balancing chains in RVT, so that the trim can also speed
+up the late end, and balancing on global-route parasitics were not tried. Pass 1's closing line
 above (setup 2.0 ps, hold 8.0 ps) is the old route's timing, as described
 under The ECO's closing figures.
 
@@ -137,8 +141,8 @@ and read back at each corner::
 
 A session that has read a SPEF keeps timing on it. The ECO now writes its
 extraction and reads it back before its closing figures (2d9d5fd, after the
-release commit). The database is written before that step, so release 1.2
-rebuilds the same from either commit.
+release commit). The database is written before that step, so that change
+alone leaves the layout as it was.
 
 Sign-off
 --------

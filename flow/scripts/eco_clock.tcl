@@ -57,9 +57,11 @@ proc clk_spread {pins} {
 # Each step takes the earliest and the latest flop, and swaps the highest
 # tree cell above it whose branch lies wholly in that half of the spread:
 # to a slower twin for the earliest, a faster one for the latest. A swap
-# stands if the spread narrows and neither worst setup nor worst hold slack
-# falls under its floor: for setup the lower of setup_floor (ps) and its
-# value before, for hold the lower of hold_floor (ps) and its value before.
+# stands if the spread narrows, or if it moves that flop inward by more than
+# 0.5 ps and widens the spread by no more than 0.05 ps, and neither worst
+# setup nor worst hold slack falls under its floor: for setup the lower of
+# setup_floor (ps) and its value before, for hold the lower of hold_floor
+# (ps) and its value before.
 # No cell becomes SLVT. Cells above an SRAM keep their threshold voltage,
 # so that each SRAM keeps its clock ahead of its column's weight registers.
 # Returns the number of swaps that stood.
@@ -128,7 +130,14 @@ proc clock_vt_balance {target setup_floor hold_floor} {
                     replace_cell $sta_cell $twin
                     sta::delays_invalid
                     lassign [clk_spread $flops] new_low new_high new_low_pin new_high_pin new_arrival_of
-                    if {$new_high - $new_low < $high - $low - 0.1 &&
+                    # Where several branches tie at an end, moving one of
+                    # them inward leaves the spread as it is: take such a
+                    # swap too, so that the next step reaches the others
+                    set old_arrival [dict get $arrival_of $pin]
+                    set new_arrival [dict get $new_arrival_of $pin]
+                    set inward [expr {$direction eq "slower" ? $new_arrival - $old_arrival : $old_arrival - $new_arrival}]
+                    if {($new_high - $new_low < $high - $low - 0.1 ||
+                         ($inward > 0.5 && $new_high - $new_low <= $high - $low + 0.05)) &&
                         [worst_slack -max] >= min($setup_floor, $setup_before) &&
                         [worst_slack -min] >= min($hold_floor, $hold_before)} {
                         puts [format "ECO clock swap: %s %s -> %s, %d flops, clk spread %.1f to %.1f ps" \

@@ -44,7 +44,9 @@ beside it in the same clone (`runs/release-4.rst`). The commits after
 f69466a change no flow input ahead of the ECO's database: the ECO's closing
 figures are now timed on its own extraction (2d9d5fd), and the clock
 balancing's last step is written as one loop, which wrote the same clock
-tree database (497f543). The RTL of release 1.1 was frozen at commit
+tree database (497f543). The ECO's clock trim changed after the release
+(`runs/eco-7.rst`), so ECO pass 2 at the current commit no longer writes
+release 1.2's database. The RTL of release 1.1 was frozen at commit
 e6fb1b8, and release 1.2 changes it at 7fbffd4 for the unit clock gates.
 The die is 234.792 x 119.88 um (28,147 um2, goal at most 28,200) with a core
 of 229.392 x 114.48 um (26,261 um2).
@@ -225,9 +227,12 @@ fails. Still open:
   chains of LVT balancing buffers ahead of their leaf gates, which the ECO's
   trim cannot speed up since the tree takes no SLVT, and the trim found only
   two swaps (`runs/release-4.rst`). The same flow gave 43.9 ps on
-  release-3's route, which differed only in the slew margin. Balancing
-  chains in RVT and balancing on global-route parasitics have not been tried
-  yet.
+  release-3's route, which differed only in the slew margin. The trim
+  stopped where two column branches tied at the early end. It now also
+  takes a swap that moves a tied branch inward (after the release), and its
+  pass 2 on release-4's pass-1 results reached 39.9 ps with setup and hold
+  unchanged (`runs/eco-7.rst`). That database is not release 1.2; the next
+  release run has to confirm the fix.
 - **DRC sample**: each sign-off run checks a sample of the die's windows with
   the kit's deck (58 of 288; 22,217 markers in 19 rules that stock blocks also
   break are not judged in release-4).
