@@ -108,21 +108,23 @@ are column branches below their leaf and unit gates (columns 7, 6, 5 and 0),
 each with two or three balancing buffers. The latest, up to 474.4 ps, are the
 normalizer's and the activation's banks, which have no unit gate and take
 their delay from chains of seven to ten LVT ``BUFx2`` ahead of their leaf
-gates. Routed, those chains came out later than the placement estimate had
-put them. The trim can speed a branch up only by a faster twin, and an LVT
+gates. Routed, those branches came out later against the columns' than
+the placement estimate had put them. The trim can speed a branch up only by a faster twin, and an LVT
 clock buffer has none, since the tree takes no SLVT. It can slow a column
 branch down only at a cell whose whole branch lies in the early half, and
 it found one such cell (an operand bank's buffer in column 2). Its other
 swap sped up a normalizer leaf gate (RVT to LVT), and then it had no
 candidate left.
+
 After the run the trim was changed to take a swap that moves a tied branch
 inward without widening the spread. Run on this release's pass-1 results,
 its pass 2 took 22 swaps and reached 39.9 ps (``runs/eco-7.rst``). That
 database is not release 1.2, and the next release run is the test of the
 fix. Building the balancing chains in RVT, so that the trim can also speed
-up the late end, and balancing on global-route parasitics were not tried. Pass 1's closing line
-above (setup 2.0 ps, hold 8.0 ps) is the old route's timing, as described
-under The ECO's closing figures.
+up the late end, and balancing on global-route parasitics were not tried.
+
+Pass 1's closing line (setup 2.0 ps, hold 8.0 ps in its log) is the old
+route's timing, as described under The ECO's closing figures.
 
 The ECO's closing figures
 -------------------------
@@ -231,33 +233,33 @@ Power
    power_workloads: PASS
 
 Against release 1.1 (release-2's ``power.log``), by the tool's groups, in mW
-(``scripts/power_compare.py``):
+(``scripts/power_compare.py``)::
 
-| Workload | Group | release 1.1 (mW) | release 1.2 (mW) | Change |
-|---|---|---|---|---|
-| full | clock network | 5.622 | 5.374 | -4.4% |
-| full | registers | 5.319 | 5.319 | -0.0% |
-| full | combinational | 10.662 | 10.763 | +0.9% |
-| full | of which leakage | 0.248 | 0.222 | -10.4% |
-| full | cells in all | 21.603 | 21.456 | -0.7% |
-| fill | clock network | 4.836 | 4.204 | -13.1% |
-| fill | registers | 3.975 | 3.962 | -0.3% |
-| fill | combinational | 7.832 | 7.903 | +0.9% |
-| fill | of which leakage | 0.254 | 0.228 | -10.4% |
-| fill | cells in all | 16.643 | 16.069 | -3.5% |
-| idle | clock network | 2.628 | 0.879 | -66.5% |
-| idle | registers | 0.149 | 0.092 | -38.3% |
-| idle | combinational | 0.390 | 0.347 | -11.0% |
-| idle | of which leakage | 0.360 | 0.325 | -9.8% |
-| idle | cells in all | 3.167 | 1.318 | -58.4% |
-| fill | against full | 77.0% | 74.9% | |
-| idle | against full | 14.7% | 6.1% | |
+   | Workload | Group | release 1.1 (mW) | release 1.2 (mW) | Change |
+   |---|---|---|---|---|
+   | full | clock network | 5.622 | 5.374 | -4.4% |
+   | full | registers | 5.319 | 5.319 | -0.0% |
+   | full | combinational | 10.662 | 10.763 | +0.9% |
+   | full | of which leakage | 0.248 | 0.222 | -10.4% |
+   | full | cells in all | 21.603 | 21.456 | -0.7% |
+   | fill | clock network | 4.836 | 4.204 | -13.1% |
+   | fill | registers | 3.975 | 3.962 | -0.3% |
+   | fill | combinational | 7.832 | 7.903 | +0.9% |
+   | fill | of which leakage | 0.254 | 0.228 | -10.4% |
+   | fill | cells in all | 16.643 | 16.069 | -3.5% |
+   | idle | clock network | 2.628 | 0.879 | -66.5% |
+   | idle | registers | 0.149 | 0.092 | -38.3% |
+   | idle | combinational | 0.390 | 0.347 | -11.0% |
+   | idle | of which leakage | 0.360 | 0.325 | -9.8% |
+   | idle | cells in all | 3.167 | 1.318 | -58.4% |
+   | fill | against full | 77.0% | 74.9% | |
+   | idle | against full | 14.7% | 6.1% | |
 
 The clock network's idle power fell by two thirds. What is left of it is the
 340 balancing buffers ahead of the leaf gates outside the columns
 (0.645 mW), which switch every cycle, and the shared upper tree. The
 pre-ECO layout gave the same ratios (full 21.455 mW) in a run beside the
-ECO stage. Every unit gate passed no edge in the idle window.
+ECO stage. No unit gate passed an edge in the idle window.
 
 Own measurements
 ----------------
