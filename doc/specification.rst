@@ -596,7 +596,8 @@ shared upper tree fewer sinks to reach. The configuration's tree also runs at
 full load, so full-load power falls too. The estimate is an idle figure of
 about 1.2 mW, some 6% of full load, and a fill figure that is unchanged at
 about 77%. The workload power script measures both on the clock tree stage's
-placement parasitics and on the final layout.
+placement parasitics and on the final layout. On release-4's final layout it
+gave 1.318 mW in idle (6.1% of full load) and 74.9% for fill.
 
 Clock tree
 ~~~~~~~~~~
