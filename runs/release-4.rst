@@ -143,7 +143,8 @@ and read back at each corner::
 
 A session that has read a SPEF keeps timing on it. The ECO now writes its
 extraction and reads it back before its closing figures (2d9d5fd, after the
-release commit). The database is written before that step, so that change
+release commit). The same commands ran in the probe above, and the stage
+itself has not yet run with them. The database is written before that step, so that change
 alone leaves the layout as it was.
 
 Sign-off
