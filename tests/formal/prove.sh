@@ -77,7 +77,9 @@ for task in "${tasks[@]}"; do
   log=$build/sby-$task.log
   left=$((seconds - (SECONDS - start)))
   [ $left -gt 0 ] || fail "timed out after $seconds s before task $task"
-  (cd "$build" && timeout "$left" sby -j 1 -f "$proof.sby" ${task/#all/} >"$log" 2>&1)
+  selected=("$task")
+  [ "$task" = all ] && selected=()
+  (cd "$build" && timeout "$left" sby -j 1 -f "$proof.sby" "${selected[@]}" >"$log" 2>&1)
   status=$?
   grep -E '\] (summary: .*(returned|reached|failed|successful)|DONE)' "$log" \
     | sed 's/^SBY *[0-9:]* \[\([^]]*\)\] /  \1: /; s/summary: //'
