@@ -9,7 +9,7 @@ and the crossing number to the decision logic on its east edge. The ports, the
 register map and the ring frame are in the Majuro-ADT interface document, and
 the function in the Majuro-ADT specification.
 
-Figures are those of release-4, the run of release 1.2, unless a table
+Figures are those of release-5, the run of release 1.2, unless a table
 names an earlier run. Release 1.2 keeps the ports, pins, outline, supply
 straps and views of release 1.1, and adds unit clock gates inside the macro,
 which lengthen the clock insertion delay and cut the idle power. Its layout
@@ -205,7 +205,7 @@ straps. The drop figures below assume ideal supplies on all 26 shapes of
 each net over their whole length, so the drop of your grid up to the straps
 adds to them.
 
-.. list-table:: Static drop, release-4
+.. list-table:: Static drop, release-5
    :header-rows: 1
 
    * - Figure
@@ -243,10 +243,10 @@ units and about 40 free flops are clocked, so the macro's clock load on your
 tree is the same in every cycle, while its own power follows the traffic.
 Since release 1.2 every ``clk`` register of a column or of the
 configuration sits behind its unit gate, and the other branches are
-balanced to them, so the mean insertion delay at the slow corner is 66 ps
-longer than in release 1.1 (418.7 against 352.5 ps).
+balanced to them, so the mean insertion delay at the slow corner is 67 ps
+longer than in release 1.1 (419.6 against 352.5 ps).
 
-.. list-table:: Clock arrival at the registers, release-4
+.. list-table:: Clock arrival at the registers, release-5
    :header-rows: 1
 
    * - Clock
@@ -256,19 +256,19 @@ longer than in release 1.1 (418.7 against 352.5 ps).
      - Skew among the flops (ps)
    * - ``clk``
      - slow
-     - 418.7
-     - 427.8, 450.7, 474.4
-     - 46.6
+     - 419.6
+     - 435.2, 451.6, 475.1
+     - 39.9
    * - ``clk``
      - typical
-     - 308.4
+     - 308.9
      - not reported
      - not reported
    * - ``clk``
      - fast
-     - 244.1
-     - 214.0, 226.6, 244.8
-     - 30.8
+     - 244.4
+     - 216.5, 226.9, 244.8
+     - 28.3
    * - ``ring_clk``
      - slow
      - 187.7
@@ -290,11 +290,12 @@ between the early and late arrival at the registers, leaving out the clock
 gates and the SRAMs. The flop columns come from ``scripts/clock_report.tcl``
 on the final layout, with late arrivals at the slow corner and early ones at
 the fast corner, over the 7,305 flops on ``clk`` and 189 on ``ring_clk``. The
-typical corner was not in that report. The ``clk`` skew of 46.6 ps at the
-slow corner is over the 44.55 ps that the project aims for, and is an open
-item of release 1.2. The 186 registers on ``clk`` port paths lie within
-21.9 ps of the mean at the slow corner, 19.3 ps at the typical and 16.5 ps
-at the fast corner, against a limit of 44.55 ps. The early ``ring_clk``
+typical corner was not in that report. The ``clk`` skew of 39.9 ps at the
+slow corner is within the 44.55 ps that the project aims for; the ECO's
+clock trim on the routed layout brought it there from 53.9 ps. The 186
+registers on ``clk`` port paths lie within 21.0 ps of the mean at the slow
+corner, 18.8 ps at the typical and 16.2 ps at the fast corner, against a
+limit of 44.55 ps. The early ``ring_clk``
 flops are its ungated registers, the ring request and the reset
 synchronizers, which the tree does not delay to the gated ones. Sign-off's
 summary figure ``clock_skew_ns`` (101.1 ps) is the largest spread of any one
@@ -312,7 +313,7 @@ corner. The table does this for the ``clk`` ports, in ps after the rising
 edge at the ``clk`` pin. The ring and scan ports take 40% of their clock's
 period on each side, from that clock's mean arrival in the same way.
 
-.. list-table:: Port windows at the clk pin, release-4
+.. list-table:: Port windows at the clk pin, release-5
    :header-rows: 1
 
    * - Corner
@@ -321,26 +322,26 @@ period on each side, from that clock's mean arrival in the same way.
      - ``east_*`` valid by
      - ``east_*`` changes no earlier than
    * - slow
-     - 818.7
-     - 418.7
-     - 864.7
-     - 418.7
+     - 819.6
+     - 419.6
+     - 865.6
+     - 419.6
    * - typical
-     - 708.4
-     - 308.4
-     - 754.4
-     - 308.4
+     - 708.9
+     - 308.9
+     - 754.9
+     - 308.9
    * - fast
-     - 644.1
-     - 244.1
-     - 690.1
-     - 244.1
+     - 644.4
+     - 244.4
+     - 690.4
+     - 244.4
 
-The windows moved later by the longer insertion delay, 66 ps at the slow
+The windows moved later by the longer insertion delay, 67 ps at the slow
 corner against release 1.1, and keep their width. The worst hold slack of
 the macro is +8.2 ps at the fast corner, from the register
 ``u_activation/gen_hidden1[0].bank[19]`` into a scan input, so every port
-path has at least that (release-4). Keep every input stable until the time
+path has at least that (release-5). Keep every input stable until the time
 in the table.
 
 The resets are asynchronous and are bounded to one core period (891 ps) from
@@ -428,7 +429,7 @@ synchronizers so that the internal resets follow the reset pins) and
 ``scan_en`` is 1 every clock gate passes its clock and the SRAMs are neither
 read nor written. ``scripts/scan_shift.sh`` flushed every chain of the final
 netlist at 10 ns and found all 2,048 SRAM words unchanged (rebuild-1,
-release-1, release-2 and release-4).
+release-1, release-2, release-4 and release-5).
 Capture cycles (``scan_en`` = 0 with ``scan_mode`` = 1) have no timing mode
 of their own.
 
@@ -457,11 +458,11 @@ Workload power
 The testbench's three workloads are described in the specification, section
 Workloads. Cell and SRAM power below are from ``scripts/power_workloads.sh``
 at the typical corner with the final parasitics and each workload's own
-activity (release-4). The SRAM figure is the SRAM Liberty view's power, an
+activity (release-5). The SRAM figure is the SRAM Liberty view's power, an
 estimate, since the view is typical-only. Sign-off's IR analysis adds
 3.5 mW for each SRAM on top of it.
 
-.. list-table:: Workload power, release-4
+.. list-table:: Workload power, release-5
    :header-rows: 1
 
    * - Workload
@@ -471,13 +472,13 @@ estimate, since the view is typical-only. Sign-off's IR analysis adds
      - Cells against full
      - Total against full
    * - full
-     - 21.456
+     - 21.454
      - 23.713
-     - 45.168
+     - 45.167
      - 100%
      - 100%
    * - fill
-     - 16.069
+     - 16.068
      - 17.814
      - 33.882
      - 74.9%

@@ -596,8 +596,9 @@ shared upper tree fewer sinks to reach. The configuration's tree also runs at
 full load, so full-load power falls too. The estimate is an idle figure of
 about 1.2 mW, some 6% of full load, and a fill figure that is unchanged at
 about 77%. The workload power script measures both on the clock tree stage's
-placement parasitics and on the final layout. On release-4's final layout it
-gave 1.318 mW in idle (6.1% of full load) and 74.9% for fill.
+placement parasitics and on the final layout. On the final layouts of
+release-4 and release-5 it gave 1.318 mW in idle (6.1% of full load) and
+74.9% for fill.
 
 Clock tree
 ~~~~~~~~~~
@@ -726,11 +727,11 @@ Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 Sign-off counts 16 exceptions, eight in each mode, and 5,400 excepted
-endpoints against 31,986 timed endpoints (release-4). Both totals add the two
+endpoints against 31,986 timed endpoints (release-4 and release-5). Both totals add the two
 modes, and an endpoint is counted once for each exception that covers it, so
 the bound and the hold exception of one path count it twice. Case analysis
 counts as an exception but covers no endpoint in that figure. The endpoints
-below are those of each exception on the final layout of release-4, counted
+below are those of each exception on the final layouts of release-4 and release-5, counted
 with ``scripts/exception_endpoints.tcl`` (``make exception-endpoints``) on
 its SPEF with the Liberty that sign-off reads, and they add up to sign-off's
 total. The flow-only exception is not in the sign-off count. Its endpoints

@@ -321,6 +321,46 @@ its own, in the file of the run's name.
      - 0
      - 0
      - not read
+   * - release-5 (global route)
+     - release 1.2 from a clean clone of bc994b7: global route and repair, the same database as release-4's
+     - +3.6
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - not read
+   * - release-5 (routed)
+     - detailed route, flow's view on the final report's SPEF; the same database as release-4's
+     - +2.0
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - not read
+   * - release-5 (pass 1)
+     - ECO pass ``eco_route``: 28 swaps and 3 hold buffers, routed again from the guides; its own closing figures
+     - +9.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - not read
+   * - release-5 (pass 2)
+     - ECO pass ``eco``: clock trim (22 swaps), wiring unchanged; ``clk`` skew 39.9 ps
+     - +9.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9853.2
+   * - release-5 (sign-off)
+     - sign-off of pass 2 with --record and with --release, SIGNOFF PASS; every own script passes
+     - +9.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9853.2
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -351,8 +391,13 @@ flow's view after the hook's repair.
 release-3's pass 1 row is timed on its final report's SPEF, as pass 2 read
 it; the run was stopped in pass 2 and gave no sign-off verdict.
 
-release-4 is the run of release 1.2. Its pass-1 row is timed on the final
+release-4 was the first run of release 1.2, and missed the ``clk`` skew
+(46.6 ps). Its pass-1 row is timed on the final
 report's SPEF, as pass 2 read it, and its pass-2 row on the same SPEF after
 the swaps.
 eco-7 ran ECO pass 2 of a later commit on release-4's pass-1 results in a
 folder of its own, timed on pass 1's SPEF; it went no further.
+
+release-5 is the run of release 1.2 that was signed off. Its pass-1 row is
+the ECO stage's own closing figures on its own extraction, which equal what
+pass 2 read at its start.

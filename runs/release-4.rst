@@ -300,3 +300,11 @@ No second attempt at the skew was made inside this release, since a trim or
 a new balancing after the run would not be the run of the release commit.
 The layout picture (``runs/layout.png``) was drawn from this layout by
 ``make layout-picture``.
+
+Afterwards
+----------
+
+release-5 ran release 1.2 again from bc994b7, with the trim of eco-7 in the
+ECO stage. It wrote the same databases as this run up to ECO pass 1, its
+pass 2 reached a ``clk`` skew of 39.9 ps, and it was signed off
+(``runs/release-5.rst``).

@@ -12,7 +12,7 @@ majuro_adt,exceptions,16
 majuro_adt,hold_slack_ns,0.008169
 majuro_adt,max_delays_ns,0.891
 majuro_adt,period_ns,0.891
-majuro_adt,power_mw,73.1688
+majuro_adt,power_mw,73.1672
 majuro_adt,setup_slack_ns,0.009653
 majuro_adt,synth_cells,72094
 majuro_adt,timed_endpoints,31986

@@ -1,16 +1,15 @@
 # Majuro-ADT
 
-This is **release 1.2** of `majuro_adt`, laid out at commit f69466a. Its
-run, release-4, is one `make signoff` in a clean clone of that commit with
+This is **release 1.2** of `majuro_adt`, laid out at commit bc994b7. Its
+run, release-5, is one `make signoff` in a clean clone of that commit with
 `build/` empty, every stage rebuilt from synthesis to the ECO's GDS in 3 hours
 42 minutes on eight threads. It gives **SIGNOFF PASS** with `--release` (29
 checks passed; frozen, antenna, rebuilt, levels and faults not applicable),
-`make handoff` wrote and checked every view (33 items), and `make proofs`
-passed all ten items. Every own script passes but one: `clk` skew is 46.6 ps
-at the slow corner against the 44.55 ps aimed for, so release 1.2 is **not
-signed off** in the project's sense, and the item stands in
-`signoff/pending` (see Open items). Release 1.1 (e27b6cb, release-2)
-remains the last release with every own target met.
+every own script passes, `make handoff` wrote and checked every view (33
+items), and `make proofs` passed all ten items. Release 1.2 is therefore
+**signed off**, and `signoff/pending` is empty. Its first run, release-4 at
+f69466a, missed the `clk` skew (46.6 ps against 44.55 ps); the ECO's clock
+trim was mended and the release was run again (`runs/release-5.rst`).
 
 New in 1.2: idle power is recovered at its cause. In release 1.1 the idle
 workload took 14.7% of full-load cell power, 83% of it in the clock tree above
@@ -19,11 +18,11 @@ The RTL now has a unit clock gate for each column and one for the
 configuration registers, above their leaf gates, and the flow balances the
 column branches below their leaf gates (`runs/cts-5.rst`). Idle cell power
 fell from 3.167 to 1.318 mW, 6.1% of full load (at most 10%), full load from
-21.603 to 21.456 mW and fill from 77.0% to 74.9% of full load. The change was
+21.603 to 21.454 mW and fill from 77.0% to 74.9% of full load. The change was
 written into the specification's Clocking section and reviewed there before
 the RTL (R19 to R26 of the design review). Function, outline, ports, pins and
 the hand-off views are as in release 1.1; the mean insertion delay of `clk`
-is 66 ps longer at the slow corner (see the integration notes).
+is 67 ps longer at the slow corner (see the integration notes).
 
 Majuro-ADT is the anomaly-detection autoencoder trigger engine of a Level-1
 global trigger ASIC. Every LHC crossing it takes the 16 objects of the object
@@ -35,25 +34,23 @@ The integration notes (`doc/integration.rst`) tell a chip team how to use it.
 
 ![Layout of majuro_adt](runs/layout.png)
 
-The picture is release-4's final layout (f69466a), the standard cells
+The picture is release-5's final layout (bc994b7), the standard cells
 coloured by unit, without routing, drawn by `scripts/layout_picture.py`.
 
-release-4 ran `make signoff SIGNOFF_FLAGS="--record -j 6"` in a clean clone
-of f69466a, with `signoff run --release`, `make handoff` and `make proofs`
-beside it in the same clone (`runs/release-4.rst`). The commits after
-f69466a change no flow input ahead of the ECO's database: the ECO's closing
-figures are now timed on its own extraction (2d9d5fd), and the clock
-balancing's last step is written as one loop, which wrote the same clock
-tree database (497f543). The ECO's clock trim changed after the release
-(`runs/eco-7.rst`), so ECO pass 2 at the current commit no longer writes
-release 1.2's database. The RTL of release 1.1 was frozen at commit
+release-5 ran `make signoff SIGNOFF_FLAGS="--record -j 6"` in a clean clone
+of bc994b7, with `signoff run --release`, `make handoff` and `make proofs`
+beside it in the same clone (`runs/release-5.rst`). Up to the ECO's first
+pass it wrote the same databases as release-4, byte for byte where compared;
+the ECO's second pass made 22 clock-trim swaps where release-4's made two.
+The commits after bc994b7 change only run records and documents.
+The RTL of release 1.1 was frozen at commit
 e6fb1b8, and release 1.2 changes it at 7fbffd4 for the unit clock gates.
 The die is 234.792 x 119.88 um (28,147 um2, goal at most 28,200) with a core
 of 229.392 x 114.48 um (26,261 um2).
 
 ## Targets and results
 
-Every figure is from release-4: `signoff` figures from its `--release` run,
+Every figure is from release-5: `signoff` figures from its `--release` run,
 the rest from the own scripts on its final layout.
 
 | Target (specification) | Limit | Measured | Check |
@@ -69,12 +66,12 @@ the rest from the own scripts on its final layout.
 | Signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals end on M7; M8 ring and M9 straps | `signoff` routing |
 | SLVT share | at most 35% of cells | 29.1% synthesized, 23.6% final; no SLVT flop or clock buffer | `scripts/cell_shares.tcl` |
 | Gated flops | at least 90% | 99.3% synthesized, 99.3% final | `scripts/cell_shares.tcl` |
-| Full-load cell power | no higher than release 1.1's 21.603 mW | 21.456 mW | `scripts/power_workloads.sh` |
-| Idle power against full load | at most 10% | 6.1% (1.318 of 21.456 mW cell power); no unit gate passes an edge in the idle window | `scripts/power_workloads.sh` |
-| Fill-pattern power against full load | at most 80% | 74.9% (16.069 of 21.456 mW) | `scripts/power_workloads.sh` |
+| Full-load cell power | no higher than release 1.1's 21.603 mW | 21.454 mW | `scripts/power_workloads.sh` |
+| Idle power against full load | at most 10% | 6.1% (1.318 of 21.454 mW cell power); no unit gate passes an edge in the idle window | `scripts/power_workloads.sh` |
+| Fill-pattern power against full load | at most 80% | 74.9% (16.068 of 21.454 mW) | `scripts/power_workloads.sh` |
 | Static IR drop per rail, 3.5 mW per SRAM | at most 3% | 1.20% on VDD (8.4 mV), 1.11% on VSS, at 73.2 mW in all, fed at the M9 pins | `signoff` ir |
-| `clk` tree at SS (aimed for: skew at most 44.55 ps) | (own measurement) | **missed**: skew 46.6 ps (30.8 ps at FF), insertion 450.7 ps mean; SRAM clocks 19.4 to 73.2 ps ahead of their weight registers, each below its column's unit gate; 3,092 tree cells; 966 hold buffers, none on SRAM inputs | `scripts/clock_report.tcl` |
-| Clock tree at sign-off | pin slew at most 60 ps, port register skew at most 44.55 ps | 41.1 ps, 21.9 ps | `signoff` clocks |
+| `clk` tree at SS | skew at most 44.55 ps (own target) | skew 39.9 ps (28.3 ps at FF), insertion 451.6 ps mean at the flops; SRAM clocks 24.4 to 74.8 ps ahead of their weight registers, each below its column's unit gate; 3,092 tree cells; 966 hold buffers, none on SRAM inputs | `scripts/clock_report.tcl` |
+| Clock tree at sign-off | pin slew at most 60 ps, port register skew at most 44.55 ps | 41.1 ps, 21.0 ps | `signoff` clocks |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the other three proved harmless (`make proofs`, `runs/mutants-1.rst`) | `signoff` mutants |
 | Unit clock gates | every leaf enable and valid-bit change opens its unit gate | proved on the column and configuration modules, two controls failing | `make proofs` |
@@ -85,14 +82,14 @@ the rest from the own scripts on its final layout.
 
 Cell power and the SRAMs' power come from `scripts/power_workloads.sh` at
 the typical corner with the final parasitics, and each workload's activity
-from a simulation of the final netlist (release-4). The SRAM figures rest on
+from a simulation of the final netlist (release-5). The SRAM figures rest on
 the SRAM's typical-only view, so they are estimates. Sign-off's IR analysis
 adds 3.5 mW for each SRAM on top of its view's own power (`runs/power-1.rst`).
 
 | Workload | Cells (mW) | Against full | SRAMs, estimate (mW) | Total (mW) |
 |---|---|---|---|---|
-| full | 21.456 | 100% | 23.713 | 45.168 |
-| fill | 16.069 | 74.9% | 17.814 | 33.882 |
+| full | 21.454 | 100% | 23.713 | 45.167 |
+| fill | 16.068 | 74.9% | 17.814 | 33.882 |
 | idle | 1.318 | 6.1% | 1.031 | 2.349 |
 
 Cell power by group against release 1.1 (release-2), from the tool's group
@@ -102,16 +99,16 @@ that of the three groups.
 
 | Workload | Group | release 1.1 (mW) | release 1.2 (mW) | Change |
 |---|---|---|---|---|
-| full | clock network | 5.622 | 5.374 | -4.4% |
+| full | clock network | 5.622 | 5.373 | -4.4% |
 | full | registers | 5.319 | 5.319 | -0.0% |
-| full | combinational | 10.662 | 10.763 | +0.9% |
+| full | combinational | 10.662 | 10.762 | +0.9% |
 | full | of which leakage | 0.248 | 0.222 | -10.4% |
-| full | cells in all | 21.603 | 21.456 | -0.7% |
-| fill | clock network | 4.836 | 4.204 | -13.1% |
+| full | cells in all | 21.603 | 21.454 | -0.7% |
+| fill | clock network | 4.836 | 4.203 | -13.1% |
 | fill | registers | 3.975 | 3.962 | -0.3% |
 | fill | combinational | 7.832 | 7.903 | +0.9% |
 | fill | of which leakage | 0.254 | 0.228 | -10.4% |
-| fill | cells in all | 16.643 | 16.069 | -3.5% |
+| fill | cells in all | 16.643 | 16.068 | -3.5% |
 | idle | clock network | 2.628 | 0.879 | -66.5% |
 | idle | registers | 0.149 | 0.092 | -38.3% |
 | idle | combinational | 0.390 | 0.347 | -11.0% |
@@ -140,13 +137,13 @@ testbench (design, bench, coverage and mutants), the four-state reset
 simulation, the flow through global placement with its constraint and
 floorplan checks, the gated-flop and SLVT shares of the synthesized netlist,
 and `signoff run --early` on the placed database. It takes about 20 minutes.
-`make signoff` takes about five hours on eight threads. In release-4 it
-took 4 hours 17 minutes at a 29.6 GB peak: 1 hour 54 minutes to the final
-report of the routed database, 1 hour 37 minutes of it in detailed routing,
-1 hour 49 minutes in the ECO stage, which routed the whole design again for
-three hold buffers, 30 minutes of sign-off and 12 minutes of own
-measurements. `make handoff` took 9 minutes and `make proofs` 24 minutes on
-one core.
+`make signoff` takes about five hours on eight threads. In release-5 it
+took 4 hours 17 minutes: 1 hour 52 minutes to the final report of the
+routed database, 1 hour 35 minutes of it in detailed routing (24.9 GB),
+1 hour 50 minutes in the ECO stage, which routed the whole design again for
+three hold buffers (28.3 GB at the router's peak), 28 minutes of sign-off
+and 8 minutes of own measurements. `make handoff` took 8 minutes, and
+`make proofs` 9 minutes with `make -j 4` beside the flow.
 
 | Target | What it does |
 |---|---|
@@ -216,33 +213,19 @@ and needs no script of its own.
 ## Open items
 
 Signed off means SIGNOFF PASS from `signoff` and every own script passing.
-release-2 (release 1.1) is signed off in that sense, `--release` included.
-release-4 (release 1.2) has SIGNOFF PASS with `--release`, and one own script
-fails. Still open:
+release-5 (release 1.2) and release-2 (release 1.1) are signed off in that
+sense, `--release` included, and `signoff/pending` is empty. Still open:
 
-- **`clk` skew of release 1.2** (`signoff/pending`, key `clk_skew`): 46.6 ps
-  at the slow corner by `scripts/clock_report.tcl`, against 44.55 ps. The
-  branches balanced on placement estimates spread to 53.9 ps once routed.
-  The latest flops are the normalizer's and activation's banks behind
-  chains of LVT balancing buffers ahead of their leaf gates, which the ECO's
-  trim cannot speed up since the tree takes no SLVT, and the trim found only
-  two swaps (`runs/release-4.rst`). The same flow gave 43.9 ps on
-  release-3's route, which differed only in the slew margin. The trim
-  stopped where two column branches tied at the early end. It now also
-  takes a swap that moves a tied branch inward (after the release), and its
-  pass 2 on release-4's pass-1 results reached 39.9 ps with setup and hold
-  unchanged (`runs/eco-7.rst`). That database is not release 1.2; the next
-  release run has to confirm the fix.
 - **DRC sample**: each sign-off run checks a sample of the die's windows with
   the kit's deck (58 of 288; 22,217 markers in 19 rules that stock blocks also
-  break are not judged in release-4).
+  break are not judged in release-5).
 - **The router's ECO on kept wires**: read back from the database, a route
   that the router finished clean shows it about 800 markers, and its ECO on
   the kept wires left 1,800 to 3,400 that its passes did not clear, also
   with every marked net's wires destroyed (`runs/eco-5.rst`,
   `runs/eco-6.rst`). The cause was not found. The ECO stage therefore routes
   the whole design again from its guides whenever it adds a cell, which
-  costs about 1 hour 35 minutes (three hold buffers in release-4).
+  costs about 1 hour 40 minutes (three hold buffers in release-5).
 
 Weaknesses that stay listed:
 
@@ -263,28 +246,35 @@ Weaknesses that stay listed:
   power, so its IR figure counts each SRAM at about 6.5 mW.
 - M8 is a ring in the die margin rather than straps across the core, because
   M8 straps over the rows blocked the via stacks from M9 to the rails.
-- The design has 74,458 cells (release-4) against the plan's estimate of about 50,000;
+- The design has 74,458 cells (release-5) against the plan's estimate of about 50,000;
   eight columns are still the nearest choice (runs/synth-1.rst).
 - The proof wrappers in `tests/formal/` repeat the port lists of the RTL
   modules they wrap, because the solver's free inputs must be ports of its
   top, and `duplicates` reports them.
-- Sign-off's `clock_skew_ns` figure (101.1 ps in release-4) is the largest
+- Sign-off's `clock_skew_ns` figure (101.1 ps in release-5) is the largest
   spread of any one clock's register arrivals, taken midway between early
   and late, with the SRAM clock pins left out. It belongs to the `ring_clk`
   registers at the slow corner, whose flops outside its two clock gates come
   about 100 ps ahead of the gated ones, since the tree builder does not delay
   them. At 20 ns this costs nothing at sign-off.
 - The flow's hold repair still leaves paths short after routing. In
-  release-4 the routed design came out at +0.9 ps, and after the ECO's swaps
-  three `west_*` capture paths stayed under the 8 ps margin, so the ECO
-  added three hold buffers and routed the design again. The flow's view
-  ended at +6.9 ps and sign-off's at +8.2 ps. A flow margin of 18 ps in place
+  release-5, as in release-4, the routed design came out at +0.9 ps, and
+  after the ECO's swaps three `west_*` capture paths stayed under the 8 ps
+  margin, so the ECO added three hold buffers and routed the design again.
+  The flow's view ended at +6.8 ps and sign-off's at +8.2 ps. A flow margin of 18 ps in place
   of 10 took 3,364 hold buffers at the clock tree stage against 783, and was
   not taken.
 - The unit-gate enables have little setup to spare before routing (+2.7 ps
-  after the tree and +3.6 ps at global routing in release-4, on a column's
+  after the tree and +3.6 ps at global routing in release-4 and release-5, on a column's
   unit gate and a configuration leaf gate); at sign-off the worst setup slack
   is +9.7 ps.
+- The `clk` skew is met only after routing, by the ECO's clock trim:
+  the branches balanced on placement estimates spread to 53.9 ps once
+  routed, and 22 threshold-voltage swaps of early branches brought that to
+  39.9 ps (`runs/release-5.rst`). The late end, the normalizer's and
+  activation's banks behind chains of LVT balancing buffers, cannot be sped
+  up by the trim, since the tree takes no SLVT. Balancing those chains in
+  RVT, or on global-route parasitics, was not tried.
 - The release-1.1 figures of 2,079 tree cells and 669 hold buffers missed
   buffers named inside modules; counted again with the current
   `scripts/clock_report.tcl` on release-2's layout they are 2,206 and 763,
