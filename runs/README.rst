@@ -346,7 +346,7 @@ its own, in the file of the run's name.
      - 0
      - not read
    * - release-5 (pass 2)
-     - ECO pass ``eco``: clock trim (22 swaps), wiring unchanged; ``clk`` skew 39.9 ps
+     - ECO pass ``eco``: clock trim (22 swaps) and 3 hold swaps, wiring unchanged; ``clk`` skew 39.9 ps
      - +9.7
      - 0
      - +6.8

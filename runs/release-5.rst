@@ -51,7 +51,7 @@ proofs and records that no flow stage reads.
        +6.5 ps
    * - ECO pass 2 (``eco``)
      - 8 min with its report and GDS
-     - 22 clock-trim swaps, wiring unchanged
+     - 22 clock-trim swaps and 3 hold swaps, wiring unchanged
    * - ``signoff run --record`` and ``--release``, side by side
      - 28 min and 27 min
      - SIGNOFF PASS in both: 28 passed with ``--record`` (record not
@@ -90,10 +90,17 @@ takes a swap moving a tied branch inward (e7613cc)::
    ECO before: setup WNS 9.7 ps, setup TNS 0.0 ps, hold WNS 6.5 ps, hold TNS 0.0 ps, 0 slew and 0 capacitance violations
    ECO clock balance: clk flops at 435.2 to 475.1 ps at the slow corner, spread 39.9 ps (was 53.9), 22 swaps
    ECO after the clock trim (22 swaps): setup WNS 9.7 ps, setup TNS 0.0 ps, hold WNS 6.8 ps, hold TNS 0.0 ps, 0 slew and 0 capacitance violations
+   ECO swap: input110 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+   ECO swap: input123 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+   ECO swap: input116 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+   ECO round 1: 4 endpoints under 8 ps, 3 cells swapped
+   ECO round 2: 1 endpoints under 8 ps, 0 cells swapped
    ECO left under the margin: u_capture/beat_valid$_SDFF_PP0_/D, 6.8 ps
    ECO after the swaps: setup WNS 9.7 ps, setup TNS 0.0 ps, hold WNS 6.8 ps, hold TNS 0.0 ps, 0 slew and 0 capacitance violations
    ECO: 25 cells moved to another threshold voltage, the wiring is unchanged
 
+The three hold swaps slowed the port input buffers ``input110``,
+``input116`` and ``input123``.
 These are eco-7's figures (``runs/eco-7.rst``), which ran the same pass on
 release-4's pass-1 results. The flow's view ends at hold +6.8 ps, under its
 8 ps margin, on a ``west_*`` capture path; sign-off's extraction reads the
@@ -219,8 +226,8 @@ groups, in mW (``scripts/power_compare.py``)::
    | fill | against full | 77.0% | 74.9% | |
    | idle | against full | 14.7% | 6.1% | |
 
-The 22 clock-trim swaps (LVT to RVT) took 2 uW off full load against
-release-4 (21.456 mW) and left idle and fill as they were.
+Pass 2's 25 swaps (LVT to RVT), against release-4's four, took 2 uW off
+full load (release-4: 21.456 mW) and left idle and fill as they were.
 
 Own measurements
 ----------------
@@ -256,7 +263,8 @@ Run by ``make measure`` on the final database, all passing:
 
 The layout picture (``runs/layout.png``) was drawn from this layout by
 ``make layout-picture``; it is the same image as release-4's, since the two
-layouts differ only in the threshold voltage of 22 cells.
+layouts differ only in threshold voltages (pass 2 moved 25 cells here and
+four in release-4), which the picture does not show.
 
 Not done
 --------
