@@ -17,6 +17,28 @@ was built anew from synthesis. The figures are collected in the tables
 marked with the run, and each is taken from the final layout unless the
 table says otherwise.
 
+Release 1.3
+-----------
+
+Release 1.3 changes one function: each algorithm threshold is inclusive, as
+the Majuro-ADT specification describes in section Score and algorithm bits.
+It is made as an ECO on release 1.2's final layout. The comparators of the
+score unit are replaced and the nets whose pins changed are routed again,
+while every other cell keeps its place and every other wire its shape.
+Release 1.3 is not signed off yet, and the figures below stay those of
+release 1.2 until its release run.
+
+When you move from release 1.2 to release 1.3, take these views again:
+
+* the GDS, the netlist and the three SPEF files, which hold the new cells
+  and wires
+* the three Liberty views, written from the new layout
+
+The LEF abstract, the pins, the outline, the supply straps, the SDC files
+and the register map do not change, so the floorplan of the top and its
+constraints stay as they are. ``make handoff`` writes release 1.3's views,
+and ``make handoff-1.2`` writes release 1.2's into ``build/handoff-1.2``.
+
 Views
 -----
 

@@ -189,6 +189,13 @@ with ``east_valid`` and hold their values in between; a core reset sets them to
 0 and holds ``east_valid`` low. For an empty event ``east_algo`` and
 ``east_score`` are 0. At full load ``east_valid`` comes every 28 cycles.
 
+In release 1.3, bit *i* of ``east_algo`` can be 1 only for a filled event
+whose score is at least ``THRESHOLD[i]`` (``score >= THRESHOLD[i]``).
+``PRESCALE[i]`` then selects which of those events set it, as the
+specification describes in section Score and algorithm bits. A threshold of 0
+lets every filled event through, score 0 included. In release 1.2 the score
+must be above the threshold (``score > THRESHOLD[i]``).
+
 Ring
 ----
 

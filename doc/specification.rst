@@ -129,8 +129,13 @@ Score and algorithm bits
 
 The score is the sum of the squares of the eight latent means, at most
 8 x 16384 = 131072, so it fits in 18 bits. For each algorithm bit *i* (0 to 7)
-the event passes when ``score > THRESHOLD[i]`` (18-bit unsigned). Each bit has
-a 16-bit prescale counter ``C[i]``. On a filled crossing:
+a filled event passes when ``score >= THRESHOLD[i]`` (18-bit unsigned). The
+threshold is thus the lowest passing score. A threshold of 0 passes every
+filled event, score 0 included, and a threshold above 131072 passes none.
+The comparison is inclusive from release 1.3 on, and release 1.2 passes an
+event only when ``score > THRESHOLD[i]``.
+
+Each bit has a 16-bit prescale counter ``C[i]``. On a filled crossing:
 
 * ``PRESCALE[i]`` = 0: the bit is 0 and ``C[i]`` is unchanged.
 * passing and ``C[i]`` = ``PRESCALE[i]`` - 1: the bit is 1 and ``C[i]`` returns to 0.
@@ -138,9 +143,10 @@ a 16-bit prescale counter ``C[i]``. On a filled crossing:
 * not passing: the bit is 0 and ``C[i]`` is unchanged.
 
 A prescale of 1 therefore passes every passing event, and 65535 one in 65535.
-A core reset and a write of ``PRESCALE[i]`` clear ``C[i]``. On an empty crossing
-the score and the bits are 0 and no counter moves, and an event that is dropped
-before its output moves no counter either.
+A core reset and a write of ``PRESCALE[i]`` clear ``C[i]``. An empty crossing is
+not compared with the thresholds. Its score and bits are 0 and no counter
+moves, even where a threshold is 0. An event that is dropped before its output
+moves no counter either.
 
 Frame schedule
 --------------

@@ -7,7 +7,8 @@ database=${1:-build/flow/results/asap7/majuro_adt/base/6_final.odb}
 spef=${2:-$(dirname "$database")/6_final.spef}
 build=${POWER_BUILD:-build/power_workloads}
 sdc=flow/constraints/majuro_adt_func.sdc
-bench=tb/majuro_adt_tb.sv
+bench_dir=${POWER_BENCH_DIR:-tb}
+bench=$bench_dir/majuro_adt_tb.sv
 threads=${POWER_THREADS:-4}
 idle_limit=10
 fill_limit=80
@@ -85,7 +86,7 @@ VERILOG
   # Build
   echo "power_workloads: building the simulation"
   timeout 3600 verilator --binary --timing --trace -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-    --top-module power_window --timescale 1ns/1ps +incdir+tb -Mdir "$build/obj" \
+    --top-module power_window --timescale 1ns/1ps +incdir+"$bench_dir" -Mdir "$build/obj" \
     "$build/power_window.sv" "$bench" "$netlist" "$build/cells.v" "$build/clock_gates.v" \
     "$build/fakeram_256x64.v" >"$build/build.log" 2>&1 \
     || { tail -20 "$build/build.log"; fail "the simulation did not build, see $build/build.log"; }

@@ -2,14 +2,26 @@
 
 This is **release 1.2** of `majuro_adt`, laid out at commit bc994b7. Its
 run, release-5, is one `make signoff` in a clean clone of that commit with
-`build/` empty, every stage rebuilt from synthesis to the ECO's GDS in 3 hours
-42 minutes on eight threads. It gives **SIGNOFF PASS** with `--release` (29
+`build/` empty, on eight threads. The flow from synthesis to the ECO's final
+GDS took 3 hours 42 minutes, and `make signoff` 4 hours 17 minutes in all.
+It gives **SIGNOFF PASS** with `--release` (29
 checks passed; frozen, antenna, rebuilt, levels and faults not applicable),
 every own script passes, `make handoff` wrote and checked every view (33
 items), and `make proofs` passed all ten items. Release 1.2 is therefore
 **signed off**, and `signoff/pending` is empty. Its first run, release-4 at
 f69466a, missed the `clk` skew (46.6 ps against 44.55 ps); the ECO's clock
 trim was mended and the release was run again (`runs/release-5.rst`).
+
+Release 1.3 is in preparation and **not yet signed off**. It makes each
+algorithm threshold inclusive (`score >= THRESHOLD[i]`, where release 1.2
+has `score > THRESHOLD[i]`), as a functional ECO on release 1.2's routed
+database. `eco/threshold.patch` turns a copy of the release 1.2 sources under
+`build/threshold` into release 1.3, and the ECO stage (`eco/`) puts the new
+fan-in cones of the eight `passed` registers into release 1.2's final
+database and routes only the changed nets, with every other wire kept
+(`runs/eco-8.rst`). Its trial on release-5's database, threshold-1, is
+recorded in `runs/threshold-1.rst`. Release 1.3 still needs its release run:
+one clean `make signoff`, which rebuilds release 1.2 and applies the ECO.
 
 New in 1.2: idle power is recovered at its cause. In release 1.1 the idle
 workload took 14.7% of full-load cell power, 83% of it in the clock tree above
@@ -122,7 +134,12 @@ the columns' and the configuration's trees, and what remains of the clock
 network (0.879 mW) is the balancing buffers ahead of the leaf gates of the
 capture, normalizer, activation and score units (0.645 mW), which switch
 every cycle, and the shared upper tree. Leakage (0.325 mW) is the next part
-of idle power, most of it in the columns' logic. At full load the
+of idle power, most of it in the columns' logic. It is higher than at full
+load (0.222 mW) because the kit's Liberty gives each cell a leakage for each
+state of its pins, and the tool weighs those states by the time that the
+dump holds each of them: the combinational cells rest in states that leak
+more in idle (0.294 mW in the tool's group table) than at full load
+(0.193 mW). At full load the
 configuration's tree now stops between commands, and the clock network is
 4.4% smaller.
 
@@ -136,13 +153,16 @@ It checks the reference model and the generated cases, runs `signoff` on the
 testbench (design, bench, coverage and mutants), the four-state reset
 simulation, the flow through global placement with its constraint and
 floorplan checks, the gated-flop and SLVT shares of the synthesized netlist,
-and `signoff run --early` on the placed database. It takes about 20 minutes.
+and `signoff run --early` on the placed database. It also applies release
+1.3's patch to a copy and checks that copy's model, cases and testbench
+(design and bench). It takes about 20 minutes.
 `make signoff` takes about five hours on eight threads. In release-5 it
-took 4 hours 17 minutes: 1 hour 52 minutes to the final report of the
-routed database, 1 hour 35 minutes of it in detailed routing (24.9 GB),
+took 4 hours 17 minutes in all, and the flow to the final GDS 3 hours 42
+minutes of that: 1 hour 52 minutes to the final report of the routed
+database, 1 hour 35 minutes of it in detailed routing (24.9 GB), and
 1 hour 50 minutes in the ECO stage, which routed the whole design again for
-three hold buffers (28.3 GB at the router's peak), 28 minutes of sign-off
-and 8 minutes of own measurements. `make handoff` took 8 minutes, and
+three hold buffers (28.3 GB at the router's peak). Sign-off took 28 minutes
+and the own measurements 8. `make handoff` took 8 minutes, and
 `make proofs` 9 minutes with `make -j 4` beside the flow.
 
 | Target | What it does |
@@ -151,12 +171,16 @@ and 8 minutes of own measurements. `make handoff` took 8 minutes, and
 | `make function` | design, bench, coverage and mutants |
 | `make flow-place` | ORFS from synthesis to detailed placement |
 | `make flow-all` | every stage to the final GDS, through the two ECO passes |
-| `make signoff` | a clean rebuild of every stage, then `signoff` and the own measurements |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner in `build/handoff`, then their check |
+| `make signoff` | a clean rebuild of every stage and of the threshold ECO, then `signoff` and the own measurements on both |
+| `make threshold-copy` | the release 1.3 copy in `build/threshold`: release 1.2's sources with `eco/threshold.patch` applied |
+| `make threshold-function` | design, bench, coverage and mutants of the release 1.3 copy |
+| `make threshold-layout` | the release 1.3 copy, its synthesis, its new cones and the ECO stage on release 1.2's final database |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner of release 1.3 in `build/handoff`, then their check; `make handoff-1.2` writes release 1.2's into `build/handoff-1.2` |
 | `make proofs` | SBY proofs for the three mutants that no testbench run catches and for the unit clock gates' enables, and five controls that must fail |
 | `make layout-picture` | `build/layout.png` from the final database: standard cells by unit, the SRAMs and the pin groups, without routing |
 
-A release passes `SIGNOFF_FLAGS=--release` to `make signoff-run`.
+A release passes `SIGNOFF_FLAGS=--release` to `make signoff-run` and
+`make threshold-signoff-run`.
 
 `build/` holds every result and is not committed; make it a link to a folder
 with room (about 30 GB for a full run).
@@ -179,8 +203,9 @@ with room (about 30 GB for a full run).
 | `model/` | the bit-exact reference model, its self-check and the case generator |
 | `tests/cases/` | cases written by `model/gen_cases.py` (generated; do not edit) |
 | `flow/` | ORFS settings, hooks and the constraints of the `func` and `shift` modes |
+| `eco/` | release 1.3's patch and its generator, and the threshold ECO's scripts |
 | `scripts/` | own measurements and checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.2 and release 1.3, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table, run records and the layout picture |
 
