@@ -7,6 +7,9 @@ import odb
 
 source = os.environ["SPECIAL_SOURCE_ODB"]
 added = os.environ["SPECIAL_ADDED_CELLS"]
+over_cells = os.environ.get("SPECIAL_OVER_CELLS") == "1"
+release_list = os.environ.get("SPECIAL_RELEASE_NETS", "")
+release_boxes = os.environ.get("SPECIAL_RELEASE_BOXES", "")
 released_odb = os.environ["SPECIAL_RELEASED_ODB"]
 rerouted_list = os.environ["SPECIAL_REROUTED_NETS"]
 target = os.environ["SPECIAL_TARGET_DEF"]
@@ -55,21 +58,55 @@ def net_shapes(wire):
 
 
 released = []
-for net in block.getNets():
-    wire = net.getWire()
-    if net.getSigType() in ("POWER", "GROUND") or wire is None:
-        continue
-    for path_shape in net_shapes(wire):
-        shape = path_shape.shape
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+chosen = set()
+if over_cells:
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getSigType() in ("POWER", "GROUND") or wire is None:
+            continue
+        for path_shape in net_shapes(wire):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+            else:
+                layers = [shape.getTechLayer().getName()]
             if any(over_new_cell(layer, shape.getBox()) for layer in layers):
                 released.append(net)
+                chosen.add(net.getName())
                 break
-        elif over_new_cell(shape.getTechLayer().getName(), shape.getBox()):
+    print(f"special_nets: {len(released)} kept nets cross a new cell on M1 or M2 and are routed again")
+
+# Release the nets that the last check named
+if release_list:
+    names = open(release_list).read().split()
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            raise SystemExit(f"special_nets: no net {name}")
+        if net.getWire() is not None and name not in chosen:
             released.append(net)
-            break
+            chosen.add(name)
+    print(f"special_nets: {len(names)} nets named by the check are routed again")
+
+# Release the kept nets with a shape in a box around the check's markers
+if release_boxes:
+    boxes = [tuple(int(value) for value in line.split()) for line in open(release_boxes) if line.strip()]
+    near = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getSigType() in ("POWER", "GROUND") or wire is None or net.getName() in chosen:
+            continue
+        for path_shape in net_shapes(wire):
+            box = path_shape.shape.getBox()
+            if any(box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax()
+                   for x1, y1, x2, y2 in boxes):
+                released.append(net)
+                chosen.add(net.getName())
+                near += 1
+                break
+    print(f"special_nets: {near} more kept nets lie within 0.5 um of a marker and are routed again")
+
 for net in released:
     odb.dbWire.destroy(net.getWire())
 odb.write_db(db, released_odb)
@@ -80,7 +117,6 @@ with open(rerouted_list, "w") as listing:
         if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is None and \
            len(net.getITerms()) + len(net.getBTerms()) > 1:
             listing.write(net.getName() + "\n")
-print(f"special_nets: {len(released)} kept nets cross a new cell on M1 or M2 and are routed again")
 
 # Copy each routed signal net's shapes into special wiring
 # The router then takes them as fixed and routes only the nets that have

@@ -9,6 +9,8 @@ import odb
 edited = os.environ["SPLICE_EDITED_ODB"]
 routed = os.environ["SPLICE_ROUTED_ODB"]
 target = os.environ["SPLICE_TARGET_ODB"]
+tiles_file = os.environ["SPLICE_TILES"]
+TILE = 40000
 started = time.time()
 
 
@@ -95,6 +97,7 @@ def copy_wire(source_wire, net):
 
 # Take the wires of the nets that the scratch route routed
 spliced = 0
+tiles = set()
 for routed_net in routed_block.getNets():
     if routed_net.isSpecial() or routed_net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -110,6 +113,18 @@ for routed_net in routed_block.getNets():
     copy_wire(routed_net.getWire(), net)
     spliced += 1
 
+    # Note the check tiles that the new wire crosses
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextShape(path_shape):
+            box = path_shape.shape.getBox()
+            for x in range(box.xMin() // TILE, box.xMax() // TILE + 1):
+                for y in range(box.yMin() // TILE, box.yMax() // TILE + 1):
+                    tiles.add((x, y))
+
 # Check that every signal net has a wire now
 for net in edited_block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or len(net.getITerms()) + len(net.getBTerms()) < 2:
@@ -118,4 +133,8 @@ for net in edited_block.getNets():
         fail(f"net {net.getName()} has no wire")
 
 odb.write_db(edited_db, target)
-print(f"splice_wires: {spliced} routed nets spliced in {time.time() - started:.0f} s")
+with open(tiles_file, "w") as listing:
+    for x, y in sorted(tiles):
+        listing.write(f"{x * TILE} {y * TILE} {(x + 1) * TILE} {(y + 1) * TILE}\n")
+print(f"splice_wires: {spliced} routed nets spliced in {time.time() - started:.0f} s, "
+      f"their wires in {len(tiles)} tiles of {TILE // 1000} um")

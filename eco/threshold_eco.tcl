@@ -245,7 +245,6 @@ for {set round 0} {$round < 40} {incr round} {
 }
 foreach inst $added {
     lassign [dict get $new_cells [$inst getName]] x y
-    set box [[$inst getMaster] getWidth]
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
@@ -271,6 +270,7 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+
 # Find the nets whose pins changed, and destroy their wires
 set changed_nets {}
 foreach net [$block getNets] {
@@ -297,9 +297,16 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $source_dir/6_final.spef
 }
 eco_figures "after the edit, extracted parasitics where kept"
-report_checks -path_delay max -through [get_pins -of_objects [get_cells u_score/eco*]] -format full_clock_expanded -digits 1
-report_checks -path_delay min -through [get_pins -of_objects [get_cells u_score/eco*]] -format full_clock_expanded -digits 1
 
+# Report the new cones' worst paths before the route
+set cone_pins {}
+foreach load $cone_loads {
+    lappend cone_pins [get_pins "[lindex $load 0]/[lindex $load 1]"]
+}
+report_checks -path_delay max -to $cone_pins -format full_clock_expanded -digits 1
+report_checks -path_delay min -to $cone_pins -format full_clock_expanded -digits 1
+
+# Write the added and removed cells for the route and the sign-off's list
 set out [open $::env(RESULTS_DIR)/6_0_added.txt w]
 foreach inst $added {
     puts $out [$inst getName]

@@ -361,6 +361,22 @@ its own, in the file of the run's name.
      - 0
      - 0
      - 9853.2
+   * - threshold-1 (ECO)
+     - release 1.3's functional ECO on release-5's database: 442 cells added, 490 removed, 844 nets routed in a scratch database with the kept wires held; flow's view on its own extraction
+     - +8.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9840.1
+   * - threshold-1 (sign-off)
+     - sign-off with --record, SIGNOFF FAIL: 110 routing and 18 deck markers between new and kept wires; every own script passes
+     - +8.8
+     - 0
+     - +8.1
+     - 0
+     - 128
+     - 9840.1
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -401,3 +417,8 @@ folder of its own, timed on pass 1's SPEF; it went no further.
 release-5 is the run of release 1.2 that was signed off. Its pass-1 row is
 the ECO stage's own closing figures on its own extraction, which equal what
 pass 2 read at its start.
+
+threshold-1 ran release 1.3's ECO stage on release-5's databases in a folder
+of its own, its ECO row in the flow's view with ``scan_en`` and
+``scan_mode`` free. Its overflow is that of the scratch database's global
+route, which routes the changed nets alone.

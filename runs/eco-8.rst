@@ -31,11 +31,13 @@ Markers of the router's ECO
 The markers that the ECO's route met (1,774 to 3,380 in eco-5 and eco-6,
 M1 and M2 spacing) have another cause. After ``read_db`` the router loses
 the taper of the clock nets' pin vias, whose wires carry the tree's
-non-default rule (double spacing), and holds those vias to the rule. On a
-10,000-cell copy of the flow with the rule on all 31 clock nets, a second
-``detailed_route`` in the same session found nothing, while after
-``read_db`` its first pass found 280 markers, 278 of them within 60 nm of a
-``TAPER`` pin via, all 36 to 37 nm wide, the rule's spacing:
+non-default rule (double spacing), and holds those vias to the rule. This
+was shown on a scratch test design outside the repository, a 10,000-cell
+multiply-accumulate block routed on M2 to M7 with seed 7, with the rule on
+all 31 of its clock nets. A second ``detailed_route`` in the same session
+found nothing, while after ``read_db`` its first pass found 280 markers,
+278 of them within 60 nm of a ``TAPER`` pin via, all 36 to 37 nm wide, the
+rule's spacing:
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +97,10 @@ at a peak of 8.3 GB. One of those nets, a scan-enable branch, came out
 0.1 to 0.7 ps over its 320 ps slew limit at three pins, and
 ``eco/threshold_finish.tcl`` moved its driver to the SLVT twin
 (``place5412``, BUFx10), which keeps every wire.
+
+Sign-off's routing check on that first database still found 110 markers
+between new and kept wires (threshold-1): the router's checks against
+special wiring leave out corner spacing and end-of-line rules. The stage
+therefore runs the router's own checker on the tiles that the new wires
+cross, and routes the kept nets that it names again in a further round
+(threshold-2).

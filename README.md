@@ -244,13 +244,17 @@ sense, `--release` included, and `signoff/pending` is empty. Still open:
 - **DRC sample**: each sign-off run checks a sample of the die's windows with
   the kit's deck (58 of 288; 22,217 markers in 19 rules that stock blocks also
   break are not judged in release-5).
-- **The router's ECO on kept wires**: read back from the database, a route
-  that the router finished clean shows it about 800 markers, and its ECO on
-  the kept wires left 1,800 to 3,400 that its passes did not clear, also
-  with every marked net's wires destroyed (`runs/eco-5.rst`,
-  `runs/eco-6.rst`). The cause was not found. The ECO stage therefore routes
-  the whole design again from its guides whenever it adds a cell, which
-  costs about 1 hour 40 minutes (three hold buffers in release-5).
+- **The router's ECO on kept wires**: the markers that the router's ECO
+  met on wires that it had finished clean come from the clock nets' pin
+  vias, whose taper the router loses when it reads the database back and
+  which it then holds to the clock rule's double spacing (shown on a test
+  design, `runs/eco-8.rst`). With the rule taken off the kept nets, the
+  route on release-5's database still stopped in its first pass on a pin of
+  an untouched scan-enable net (DRT-1231), for a reason not found. The
+  timing ECO therefore still routes the whole design again when it adds a
+  cell (about 1 hour 40 minutes for three hold buffers in release-5), and
+  the threshold ECO routes its changed nets in a scratch database with
+  every kept wire held as special wiring instead.
 
 Weaknesses that stay listed:
 
