@@ -5,7 +5,7 @@ THRESHOLD_RESULTS   = $(FLOW_WORK)/results/asap7/majuro_adt/threshold
 THRESHOLD_FINAL     = $(THRESHOLD_RESULTS)/6_final.odb
 THRESHOLD_REGISTERS = u_score/passed\[[0-7]\]\$$_DFF_P_
 
-.PHONY: threshold-synth threshold-cone threshold-eco threshold-route-round threshold-finish threshold-layout threshold-signoff-run threshold-measure
+.PHONY: threshold-synth threshold-cone threshold-eco threshold-finish threshold-layout threshold-signoff-run threshold-measure
 
 # Synthesize the patched copy as the flow synthesizes release 1.2
 threshold-synth:
@@ -23,7 +23,7 @@ threshold-cone:
 
 # Edit release 1.2's final database and route the changed nets around the
 # kept wiring, held as special nets in a scratch database, then splice their
-# wires in, fill, extract and stream
+# wires in, check them against the kept wires, fill, extract and stream
 THRESHOLD_LOGS = $(FLOW_WORK)/logs/asap7/majuro_adt/threshold
 
 threshold-eco:
@@ -35,39 +35,20 @@ threshold-eco:
 	$(FLOW_MAKE) FLOW_VARIANT=threshold ECO_SOURCE_DIR=$(ECO_RESULTS) \
 		CONE_FILE=$(THRESHOLD_RESULTS)/threshold_cone.tcl run \
 		RUN_SCRIPT=eco/threshold_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(THRESHOLD_RESULTS)/6_0_edited.odb $(THRESHOLD_RESULTS)/6_0_routed.odb
-	touch $(THRESHOLD_RESULTS)/6_0_rerouted.txt
-	for round in 1 2 3; do \
-	    $(MAKE) --no-print-directory threshold-route-round ROUND=$$round || exit 1; \
-	    [ -s $(THRESHOLD_RESULTS)/6_0_release.txt ] || break; \
-	done; \
-	if [ -s $(THRESHOLD_RESULTS)/6_0_release.txt ]; then \
-	    echo "threshold-eco: the checker still names nets after three rounds"; exit 1; \
-	fi
-	$(MAKE) --no-print-directory threshold-finish
-	echo "threshold-eco: the ECO stage took $$(( $$(date +%s) - $$(cat $(THRESHOLD_LOGS)/6_0_start) )) s"
-
-# Route one round of changed nets in the scratch database, splice them in
-# and check them against the kept wires. The first round routes the changed
-# nets and the kept nets that cross a new cell, and each later one the nets
-# that the last check named.
-threshold-route-round:
-	SPECIAL_SOURCE_ODB=$(THRESHOLD_RESULTS)/6_0_routed.odb SPECIAL_ADDED_CELLS=$(THRESHOLD_RESULTS)/6_0_added.txt \
-		SPECIAL_OVER_CELLS=$(if $(filter 1,$(ROUND)),1,0) \
-		SPECIAL_RELEASE_NETS=$(if $(filter 1,$(ROUND)),,$(THRESHOLD_RESULTS)/6_0_release.txt) \
-		SPECIAL_RELEASE_BOXES=$(if $(filter 1,$(ROUND)),,$(THRESHOLD_RESULTS)/6_0_release_boxes.txt) \
-		SPECIAL_RELEASED_ODB=$(THRESHOLD_RESULTS)/6_0_released.odb SPECIAL_REROUTED_NETS=$(THRESHOLD_RESULTS)/6_0_round.txt \
+	SPECIAL_SOURCE_ODB=$(THRESHOLD_RESULTS)/6_0_edited.odb SPECIAL_ADDED_CELLS=$(THRESHOLD_RESULTS)/6_0_added.txt \
+		SPECIAL_RELEASED_ODB=$(THRESHOLD_RESULTS)/6_0_released.odb SPECIAL_REROUTED_NETS=$(THRESHOLD_RESULTS)/6_0_rerouted.txt \
 		SPECIAL_TARGET_DEF=$(THRESHOLD_RESULTS)/6_0_scratch.def \
-		openroad -python -exit eco/special_nets.py > $(THRESHOLD_LOGS)/6_0_special_$(ROUND).log 2>&1; \
-		status=$$?; grep special_nets: $(THRESHOLD_LOGS)/6_0_special_$(ROUND).log; exit $$status
-	sort -u -o $(THRESHOLD_RESULTS)/6_0_rerouted.txt $(THRESHOLD_RESULTS)/6_0_rerouted.txt $(THRESHOLD_RESULTS)/6_0_round.txt
+		openroad -python -exit eco/special_nets.py > $(THRESHOLD_LOGS)/6_0_special.log 2>&1; \
+		status=$$?; grep special_nets: $(THRESHOLD_LOGS)/6_0_special.log; exit $$status
 	$(FLOW_MAKE) FLOW_VARIANT=threshold ECO_ROUTE_END_ITERATION=64 run \
-		RUN_SCRIPT=eco/threshold_route.tcl RUN_LOG_NAME_STEM=6_0_route_$(ROUND)
+		RUN_SCRIPT=eco/threshold_route.tcl RUN_LOG_NAME_STEM=6_0_route
 	SPLICE_EDITED_ODB=$(THRESHOLD_RESULTS)/6_0_released.odb SPLICE_ROUTED_ODB=$(THRESHOLD_RESULTS)/6_0_scratch_routed.odb \
 		SPLICE_TARGET_ODB=$(THRESHOLD_RESULTS)/6_0_routed.odb SPLICE_TILES=$(THRESHOLD_RESULTS)/6_0_tiles.txt \
-		openroad -python -exit eco/splice_wires.py > $(THRESHOLD_LOGS)/6_0_splice_$(ROUND).log 2>&1; \
-		status=$$?; grep splice_wires: $(THRESHOLD_LOGS)/6_0_splice_$(ROUND).log; exit $$status
-	$(FLOW_MAKE) FLOW_VARIANT=threshold run RUN_SCRIPT=eco/threshold_check.tcl RUN_LOG_NAME_STEM=6_0_check_$(ROUND)
+		openroad -python -exit eco/splice_wires.py > $(THRESHOLD_LOGS)/6_0_splice.log 2>&1; \
+		status=$$?; grep splice_wires: $(THRESHOLD_LOGS)/6_0_splice.log; exit $$status
+	$(FLOW_MAKE) FLOW_VARIANT=threshold run RUN_SCRIPT=eco/threshold_check.tcl RUN_LOG_NAME_STEM=6_0_check
+	$(MAKE) --no-print-directory threshold-finish
+	echo "threshold-eco: the ECO stage took $$(( $$(date +%s) - $$(cat $(THRESHOLD_LOGS)/6_0_start) )) s"
 
 # Fill, time, swap where needed, extract and stream the spliced database
 threshold-finish:

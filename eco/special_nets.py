@@ -7,9 +7,6 @@ import odb
 
 source = os.environ["SPECIAL_SOURCE_ODB"]
 added = os.environ["SPECIAL_ADDED_CELLS"]
-over_cells = os.environ.get("SPECIAL_OVER_CELLS") == "1"
-release_list = os.environ.get("SPECIAL_RELEASE_NETS", "")
-release_boxes = os.environ.get("SPECIAL_RELEASE_BOXES", "")
 released_odb = os.environ["SPECIAL_RELEASED_ODB"]
 rerouted_list = os.environ["SPECIAL_REROUTED_NETS"]
 target = os.environ["SPECIAL_TARGET_DEF"]
@@ -44,9 +41,6 @@ def over_new_cell(layer, box):
     return False
 
 
-# Release the kept nets that cross a new cell low down
-# Their wires can sit where the new pins need their access vias, and the
-# router can't move a held wire.
 def net_shapes(wire):
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -57,55 +51,25 @@ def net_shapes(wire):
             yield path_shape
 
 
+# Release the kept nets that cross a new cell low down
+# Their wires can sit where the new pins need their access vias, and the
+# router can't move a held wire.
 released = []
-chosen = set()
-if over_cells:
-    for net in block.getNets():
-        wire = net.getWire()
-        if net.getSigType() in ("POWER", "GROUND") or wire is None:
-            continue
-        for path_shape in net_shapes(wire):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
-            else:
-                layers = [shape.getTechLayer().getName()]
-            if any(over_new_cell(layer, shape.getBox()) for layer in layers):
-                released.append(net)
-                chosen.add(net.getName())
-                break
-    print(f"special_nets: {len(released)} kept nets cross a new cell on M1 or M2 and are routed again")
-
-# Release the nets that the last check named
-if release_list:
-    names = open(release_list).read().split()
-    for name in names:
-        net = block.findNet(name)
-        if net is None:
-            raise SystemExit(f"special_nets: no net {name}")
-        if net.getWire() is not None and name not in chosen:
+for net in block.getNets():
+    wire = net.getWire()
+    if net.getSigType() in ("POWER", "GROUND") or wire is None:
+        continue
+    for path_shape in net_shapes(wire):
+        shape = path_shape.shape
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+        else:
+            layers = [shape.getTechLayer().getName()]
+        if any(over_new_cell(layer, shape.getBox()) for layer in layers):
             released.append(net)
-            chosen.add(name)
-    print(f"special_nets: {len(names)} nets named by the check are routed again")
-
-# Release the kept nets with a shape in a box around the check's markers
-if release_boxes:
-    boxes = [tuple(int(value) for value in line.split()) for line in open(release_boxes) if line.strip()]
-    near = 0
-    for net in block.getNets():
-        wire = net.getWire()
-        if net.getSigType() in ("POWER", "GROUND") or wire is None or net.getName() in chosen:
-            continue
-        for path_shape in net_shapes(wire):
-            box = path_shape.shape.getBox()
-            if any(box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax()
-                   for x1, y1, x2, y2 in boxes):
-                released.append(net)
-                chosen.add(net.getName())
-                near += 1
-                break
-    print(f"special_nets: {near} more kept nets lie within 0.5 um of a marker and are routed again")
+            break
+print(f"special_nets: {len(released)} kept nets cross a new cell on M1 or M2 and are routed again")
 
 for net in released:
     odb.dbWire.destroy(net.getWire())

@@ -48,6 +48,19 @@ def copy_wire(source_wire, net):
             fail(f"no layer {source.getLayer().getName()} for {net.getName()}")
         return layer
 
+    # A path under a non-default rule carries the rule as its next opcode
+    def rule_of():
+        if source.peek() != decoder.RULE:
+            return None
+        source.next()
+        rule = source.getRule()
+        name = rule.getNonDefaultRule().getName()
+        target_rule = edited_block.findNonDefaultRule(name) or tech.findNonDefaultRule(name)
+        layer_rule = target_rule.getLayerRule(tech.findLayer(rule.getLayer().getName())) if target_rule else None
+        if layer_rule is None:
+            fail(f"no rule {name} on {rule.getLayer().getName()} for {net.getName()}")
+        return layer_rule
+
     source = odb.dbWireDecoder()
     source.begin(source_wire)
     while True:
@@ -55,9 +68,17 @@ def copy_wire(source_wire, net):
         if opcode == decoder.END_DECODE:
             break
         if opcode == decoder.PATH:
-            encoder.newPath(layer_of(), source.getWireType())
+            rule = rule_of()
+            if rule is None:
+                encoder.newPath(layer_of(), source.getWireType())
+            else:
+                encoder.newPath(layer_of(), source.getWireType(), rule)
         elif opcode == decoder.JUNCTION:
-            encoder.newPath(places[source.getJunctionValue()], source.getWireType())
+            rule = rule_of()
+            if rule is None:
+                encoder.newPath(places[source.getJunctionValue()], source.getWireType())
+            else:
+                encoder.newPath(places[source.getJunctionValue()], source.getWireType(), rule)
         elif opcode == decoder.SHORT:
             encoder.newPathShort(places[source.getJunctionValue()], layer_of(), source.getWireType())
         elif opcode == decoder.VWIRE:

@@ -23,8 +23,9 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_threshold.rp
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_threshold_drc.rpt -or_seed $::env(OR_SEED) \
                     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
-# Leave what the router could not mend to the check after the splice,
-# which routes the nets involved again in the next round
 set markers [drt::detailed_route_num_drvs]
 puts "ECO route: the router ended with $markers markers"
+if {$markers != 0} {
+    utl::error FLW 976 "The ECO's route ended with $markers markers."
+}
 write_db $::env(RESULTS_DIR)/6_0_scratch_routed.odb

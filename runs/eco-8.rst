@@ -98,9 +98,9 @@ at a peak of 8.3 GB. One of those nets, a scan-enable branch, came out
 ``eco/threshold_finish.tcl`` moved its driver to the SLVT twin
 (``place5412``, BUFx10), which keeps every wire.
 
-Sign-off's routing check on that first database still found 110 markers
-between new and kept wires (threshold-1): the router's checks against
-special wiring leave out corner spacing and end-of-line rules. The stage
-therefore runs the router's own checker on the tiles that the new wires
-cross, and routes the kept nets that it names again in a further round
-(threshold-2).
+Sign-off's routing check on that database still found 110 markers
+between new and kept wires, and the kit's deck 18 (threshold-1): the
+router's checks against special wiring leave out corner spacing and
+end-of-line rules. Routing the nets of those markers again in further
+rounds, with or without the kept nets around them, and routing the new
+nets with double spacing did not clear them (threshold-1).

@@ -144,11 +144,39 @@ FF) with the tree untouched, full load 21.454 mW, fill 74.9% and idle 6.1%
 of it, SLVT 23.6%, gated flops 99.3%, utilization 0.592, the reset
 simulation of the patched RTL and the flush of all 16 chains.
 
-Fix
----
+Attempts on the markers
+-----------------------
 
-After each round of the scratch route the stage now runs the router's
-checker on every 40 um tile that a new wire crosses
-(``eco/threshold_check.tcl``), and routes again, in a new round, each kept
-net that a marker pairs with a new wire. It stops after three rounds if the
-checker still names a net. threshold-2 is the run with this loop.
+Three ways to clear the markers between new and kept wires were tried on
+the same edited database, each in the stage's folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - Route again, in a second round, every net of each marker that the
+       router's checker finds on a new wire (``drt::check_drc`` on the six
+       40 um tiles that the new wires cross, 32 s and 8.8 GB a tile)
+     - round 1: 140 markers on new wires, 159 nets named; round 2's scratch
+       route of them stalled at 5 to 9 markers in its stubborn passes and was
+       stopped
+   * - The same, with every kept net within 0.5 um of a marker as well
+       (1,658 more nets)
+     - round 2 routed 1,845 nets clean in 18 passes (15 min), and the checker
+       then found 588 markers on new wires, 292 of them M3 corner spacing
+   * - Double spacing (the tree's rule ``CTS_NDR_0``) on the 844 nets to route
+     - the first pass stood at 6,457 markers at 60% of the die after 8
+       minutes, and was stopped
+
+The more wiring the scratch route lays beside held wires, the more of
+these markers it leaves, since it does not check those rules against them.
+The stage keeps the first round alone, the database of threshold-1, and
+now runs the checker on the new wires' tiles as a report
+(``eco/threshold_check.tcl``, ``6_0_check.txt``), which names the same
+markers as sign-off where both look. The routing and DRC misses stay open
+in ``signoff/pending``. What was not tried: the router's own ECO on the
+edited database with every net at a DRT-1231 pin destroyed as well, as the
+kit's closing notes do for hold buffers; and kept wires held as regular
+wires of fixed type in the scratch database, where the router would check
+every rule against them.

@@ -8,7 +8,7 @@ It gives **SIGNOFF PASS** with `--release` (29
 checks passed; frozen, antenna, rebuilt, levels and faults not applicable),
 every own script passes, `make handoff` wrote and checked every view (33
 items), and `make proofs` passed all ten items. Release 1.2 is therefore
-**signed off**, and `signoff/pending` is empty. Its first run, release-4 at
+**signed off**, and `signoff/pending` was empty at its release. Its first run, release-4 at
 f69466a, missed the `clk` skew (46.6 ps against 44.55 ps); the ECO's clock
 trim was mended and the release was run again (`runs/release-5.rst`).
 
@@ -19,9 +19,16 @@ database. `eco/threshold.patch` turns a copy of the release 1.2 sources under
 `build/threshold` into release 1.3, and the ECO stage (`eco/`) puts the new
 fan-in cones of the eight `passed` registers into release 1.2's final
 database and routes only the changed nets, with every other wire kept
-(`runs/eco-8.rst`). Its trial on release-5's database, threshold-1, is
-recorded in `runs/threshold-1.rst`. Release 1.3 still needs its release run:
-one clean `make signoff`, which rebuilds release 1.2 and applies the ECO.
+(`runs/eco-8.rst`). Its trial on release-5's database, threshold-1
+(`runs/threshold-1.rst`), gave SIGNOFF FAIL on two checks only: sign-off's
+routing check found 110 markers and the kit's deck 18, all between wires
+that the ECO routed and kept ones. They stand in `signoff/pending`. Every
+other check passed, `[frozen]` and `equiv` included, with 442 cells added,
+490 removed, one resized, none moved and 1,326 nets routed again (at most
+3,730), and every own script passed, the `clk` skew at 40.5 ps with the
+tree untouched. Release 1.3 still needs a clean route of its changed nets
+and then its release run: one clean `make signoff`, which rebuilds release
+1.2 and applies the ECO.
 
 New in 1.2: idle power is recovered at its cause. In release 1.1 the idle
 workload took 14.7% of full-load cell power, 83% of it in the clock tree above
@@ -239,7 +246,8 @@ and needs no script of its own.
 
 Signed off means SIGNOFF PASS from `signoff` and every own script passing.
 release-5 (release 1.2) and release-2 (release 1.1) are signed off in that
-sense, `--release` included, and `signoff/pending` is empty. Still open:
+sense, `--release` included. `signoff/pending` holds only the two rows of
+release 1.3's trial. Still open:
 
 - **DRC sample**: each sign-off run checks a sample of the die's windows with
   the kit's deck (58 of 288; 22,217 markers in 19 rules that stock blocks also
@@ -255,6 +263,15 @@ sense, `--release` included, and `signoff/pending` is empty. Still open:
   cell (about 1 hour 40 minutes for three hold buffers in release-5), and
   the threshold ECO routes its changed nets in a scratch database with
   every kept wire held as special wiring instead.
+
+- **Release 1.3's route**: the threshold ECO routes its changed nets in a
+  scratch database with every kept wire held as special wiring, and the
+  router's checks there leave out corner spacing and end-of-line rules
+  against held wires. threshold-1 therefore misses sign-off's routing check
+  (110 markers) and the kit's deck (18), and further rounds and double
+  spacing did not clear them (`runs/threshold-1.rst`). The stage's own
+  check (`eco/threshold_check.tcl`) lists such markers on the new wires
+  before the database is filled.
 
 Weaknesses that stay listed:
 
