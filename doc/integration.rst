@@ -32,12 +32,16 @@ When you move from release 1.2 to release 1.3, take these views again:
 
 * the GDS, the netlist and the three SPEF files, which hold the new cells
   and wires
-* the three Liberty views, written from the new layout
+* the three Liberty views, written from the new layout (their arcs moved by
+  up to 2.4 ps at the slow corner in the trial)
+* the SDC files of each mode and corner, whose port budgets are the same
+  but refer to another register at the mean clock arrival
 
-The LEF abstract, the pins, the outline, the supply straps, the SDC files
-and the register map do not change, so the floorplan of the top and its
-constraints stay as they are. ``make handoff`` writes release 1.3's views,
-and ``make handoff-1.2`` writes release 1.2's into ``build/handoff-1.2``.
+The LEF abstract, the pins, the outline, the supply straps and the register
+map do not change, so the floorplan of the top stays as it is. In the
+trial, ``make handoff`` wrote a LEF equal byte for byte to release 1.2's.
+``make handoff`` writes release 1.3's views, and ``make handoff-1.2`` writes
+release 1.2's into ``build/handoff-1.2``.
 
 Views
 -----

@@ -180,3 +180,16 @@ edited database with every net at a DRT-1231 pin destroyed as well, as the
 kit's closing notes do for hold buffers; and kept wires held as regular
 wires of fixed type in the scratch database, where the router would check
 every rule against them.
+
+With the checker's report in place, ``make threshold-eco`` ran again on
+the same inputs and wrote the same database in 1,062 s (17.7 minutes),
+1 min 25 s of it in the check::
+
+   ECO check: 6 tiles, 135 markers on new wires, 331 between kept wires alone, 159 nets named
+   threshold-eco: the ECO stage took 1062 s
+
+``make handoff`` then wrote release 1.3's views from it and passed its own
+check (33 items, Liberty within 0.00 ps of flat timing). Its LEF is equal
+byte for byte to release-5's. The Liberty arcs moved by up to 2.4 ps at the
+slow corner, and the SDC files name another register at the mean clock
+arrival, with the same budgets.
