@@ -169,7 +169,9 @@ minutes of that: 1 hour 52 minutes to the final report of the routed
 database, 1 hour 35 minutes of it in detailed routing (24.9 GB), and
 1 hour 50 minutes in the ECO stage, which routed the whole design again for
 three hold buffers (28.3 GB at the router's peak). Sign-off took 28 minutes
-and the own measurements 8. `make handoff` took 8 minutes, and
+and the own measurements 8. The threshold ECO adds about an hour: its stage
+took 17.7 minutes in threshold-1 (8.3 GB at the router's peak), its
+sign-off 29 minutes and its own measurements 8. `make handoff` took 8 minutes, and
 `make proofs` 9 minutes with `make -j 4` beside the flow.
 
 | Target | What it does |
