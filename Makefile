@@ -117,8 +117,9 @@ layout-picture:
 
 # Hand-off views, one corner per session
 # The views are release 1.3's, from the threshold ECO's database, and
-# handoff-1.2 writes release 1.2's from the timing ECO's. Each corner is a triple of name, ORFS library list and the clock-to-output
-# edge its model carries: the fast view serves hold at the top.
+# handoff-1.2 writes release 1.2's from the timing ECO's. Each corner is a
+# triple of name, ORFS library list and the clock-to-output edge its model
+# carries: the fast view serves hold at the top.
 ORFS_PRINT    = $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
 SRAM_LIB      = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 HANDOFF_DIR  ?= build/handoff

@@ -40,7 +40,7 @@ threshold-eco:
 		SPECIAL_TARGET_DEF=$(THRESHOLD_RESULTS)/6_0_scratch.def \
 		openroad -python -exit eco/special_nets.py > $(THRESHOLD_LOGS)/6_0_special.log 2>&1; \
 		status=$$?; grep special_nets: $(THRESHOLD_LOGS)/6_0_special.log; exit $$status
-	$(FLOW_MAKE) FLOW_VARIANT=threshold ECO_ROUTE_END_ITERATION=64 run \
+	$(FLOW_MAKE) FLOW_VARIANT=threshold run \
 		RUN_SCRIPT=eco/threshold_route.tcl RUN_LOG_NAME_STEM=6_0_route
 	SPLICE_EDITED_ODB=$(THRESHOLD_RESULTS)/6_0_released.odb SPLICE_ROUTED_ODB=$(THRESHOLD_RESULTS)/6_0_scratch_routed.odb \
 		SPLICE_TARGET_ODB=$(THRESHOLD_RESULTS)/6_0_routed.odb SPLICE_TILES=$(THRESHOLD_RESULTS)/6_0_tiles.txt \

@@ -1,12 +1,10 @@
 # Check the spliced wires against the kept ones
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file dirname [info script]]/threshold_util.tcl
 
 read_db $::env(RESULTS_DIR)/6_0_routed.odb
-set rerouted [dict create]
-foreach name [split [string trim [read [open $::env(RESULTS_DIR)/6_0_rerouted.txt]]] "\n"] {
-    dict set rerouted $name 1
-}
+set rerouted [read_names $::env(RESULTS_DIR)/6_0_rerouted.txt]
 
 # Run the router's checker on each tile that a new wire crosses
 # The scratch route held the kept wires as special wiring, and its checks
@@ -18,7 +16,7 @@ foreach name [split [string trim [read [open $::env(RESULTS_DIR)/6_0_rerouted.tx
 set named [dict create]
 set counts [dict create new 0 kept 0]
 set tile 0
-foreach line [split [string trim [read [open $::env(RESULTS_DIR)/6_0_tiles.txt]]] "\n"] {
+foreach line [dict keys [read_names $::env(RESULTS_DIR)/6_0_tiles.txt]] {
     incr tile
     set report $::env(REPORTS_DIR)/6_0_check_$tile.rpt
     file delete $report
@@ -26,7 +24,9 @@ foreach line [split [string trim [read [open $::env(RESULTS_DIR)/6_0_tiles.txt]]
     if {![file exists $report]} {
         continue
     }
-    set text [read [open $report]]
+    set file [open $report]
+    set text [read $file]
+    close $file
     foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
         set nets {}
         foreach source [split $sources " "] {

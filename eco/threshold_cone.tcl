@@ -1,5 +1,7 @@
 # Fan-in cones of the changed registers
 
+source [file dirname [info script]]/threshold_util.tcl
+
 read_db $::env(CONE_NETLIST_ODB)
 set block [ord::get_db_block]
 
@@ -19,12 +21,6 @@ proc cone_source {net} {
         }
     }
     utl::error FLW 970 "Net [$net getName] has no driver."
-}
-
-proc cone_end {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master isBlock] || [$master isSequential] ||
-                  [string match ICG* [$master getName]]}]
 }
 
 # Walk back from the D pin of each register

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/threshold_util.tcl
 
 # Read the routed design, its parasitics and the constraints
 set source_dir $::env(ECO_SOURCE_DIR)
@@ -15,13 +16,6 @@ foreach corner $::env(CORNERS) {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-
-proc eco_figures {when} {
-    puts [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d slew and %d capacitance violations" \
-              $when [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
-              [total_negative_slack -min] [sta::max_slew_violation_count] \
-              [sta::max_capacitance_violation_count]]
-}
 
 proc net_pins {net} {
     set pins {}
@@ -44,18 +38,12 @@ proc net_loads {net} {
     return [expr {$loads + [llength [$net getBTerms]]}]
 }
 
-proc cone_end {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master isBlock] || [$master isSequential] ||
-                  [string match ICG* [$master getName]]}]
-}
-
 eco_figures before
 
-# Note every cell and every net's pins
+# Note every cell's placement status and every net's pins
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+    dict set before [$inst getName] [$inst getPlacementStatus]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -266,7 +254,7 @@ puts [format "ECO: new cells legalized within %.2f um of their start" [expr {$di
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 1]
+        $inst setPlacementStatus [dict get $before $name]
     }
 }
 check_placement -verbose

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/threshold_util.tcl
 
 read_db $::env(RESULTS_DIR)/6_0_routed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -31,21 +32,12 @@ write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
 }
-proc eco_figures {when} {
-    puts [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d slew and %d capacitance violations" \
-              $when [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
-              [total_negative_slack -min] [sta::max_slew_violation_count] \
-              [sta::max_capacitance_violation_count]]
-}
 eco_figures "after the route"
 
 # Mend slew by the super-low threshold-voltage twin of each driver
 # A twin has the same footprint and pins, so the wiring and the extracted
 # parasitics stay as they are. Only nets that the ECO routed can miss here.
-set rerouted [dict create]
-foreach name [split [string trim [read [open $::env(RESULTS_DIR)/6_0_rerouted.txt]]] "\n"] {
-    dict set rerouted $name 1
-}
+set rerouted [read_names $::env(RESULTS_DIR)/6_0_rerouted.txt]
 set swaps 0
 set swap_list {}
 sta::redirect_string_begin
@@ -82,10 +74,7 @@ if {$swaps > 0} {
 # new cones is touched.
 set margin $::env(ECO_HOLD_MARGIN)
 set cone_pins [get_pins -of_objects [get_cells $::env(ECO_REGISTERS)] -filter "direction == input"]
-set new_cells [dict create]
-foreach name [split [string trim [read [open $::env(RESULTS_DIR)/6_0_added.txt]]] "\n"] {
-    dict set new_cells $name 1
-}
+set new_cells [read_names $::env(RESULTS_DIR)/6_0_added.txt]
 proc cone_slack {pins delay} {
     set worst 1e30
     foreach path [find_timing_paths -path_delay $delay -to $pins -group_path_count 100 -endpoint_path_count 1] {

@@ -21,7 +21,7 @@ puts "ECO route: $open_nets nets to route"
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_threshold.rpt -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_threshold_drc.rpt -or_seed $::env(OR_SEED) \
-                    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
+                    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 set markers [drt::detailed_route_num_drvs]
 puts "ECO route: the router ended with $markers markers"
