@@ -24,6 +24,9 @@ module adt_ring (
   logic        ack_seen;
   logic        ack_held;
   logic        core_reset_seen;
+  logic        closing;
+  logic        closing_last;
+  logic        close;
   logic        update;
   logic        load_result;
   logic        accept;
@@ -45,18 +48,34 @@ module adt_ring (
     .sync_out (core_reset_seen)
   );
 
-  // Take the result only after two samples of the acknowledge without a core
-  // reset, so that an acknowledge cleared by a core reset leaves the request
-  // high and the core carries the command out again after the reset.
+  // Load the result after two samples of the acknowledge without a core reset
   always_ff @(posedge ring_clk) begin
     ack_held <= ack_seen;
   end
 
+  // The reset state seen at a load edge is two edges old. The request stays
+  // high until the samples taken at the edge before the load and at the load
+  // edge itself are seen (closing, then closing_last). A core reset in either
+  // reopens the transfer: the request stays high, the core carries the command
+  // out again once it leaves reset, and its result loads again.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      closing <= 1'b0;
+      closing_last <= 1'b0;
+    end else begin
+      closing <= load_result;
+      closing_last <= closing && !core_reset_seen;
+    end
+  end
+
+  assign close = closing_last && !core_reset_seen;
+
   // Decode the update and the handshake
   assign update = ring_update && !ring_shift && frame[81:80] != 2'd0;
-  assign load_result = request && ack_seen && ack_held && !core_reset_seen && !ring_shift;
+  assign load_result = request && !closing && !closing_last && ack_seen && ack_held && !core_reset_seen
+                       && !ring_shift;
   assign accept = update && !request && !ack_seen && !core_reset_seen;
-  assign answer_busy = update && !request && ack_seen;
+  assign answer_busy = update && ((!request && ack_seen) || closing || closing_last);
   assign answer_reset = update && !request && !ack_seen && core_reset_seen;
 
   // Shift register
@@ -94,13 +113,13 @@ module adt_ring (
     hold_word <= frame[81:0];
   end
 
-  // Request, dropped with the result load
+  // Request, dropped two edges after the result load
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       request <= 1'b0;
     end else if (accept) begin
       request <= 1'b1;
-    end else if (load_result) begin
+    end else if (close) begin
       request <= 1'b0;
     end
   end
@@ -109,7 +128,7 @@ module adt_ring (
   always_ff @(posedge ring_clk) begin
     if (ring_rst || load_result) begin
       refused <= 1'b0;
-    end else if (update && request) begin
+    end else if (update && request && !closing && !closing_last) begin
       refused <= 1'b1;
     end
   end

@@ -1025,6 +1025,9 @@ module majuro_adt_tb;
   bit          ring_reset_hold = 1'b1;
   int          ring_reset_left = 0;
   longint      last_update_cycle = 0;
+  longint      reset_after_update = -1;
+  int          edges_to_load = 0;
+  longint      load_edge_cycle = -1;
   logic [95:0] staged = '0;
   bit          staged_valid = 1'b0;
   bit          retry_allowed = 1'b0;
@@ -1050,7 +1053,21 @@ module majuro_adt_tb;
     data_out = ring_out;
     @(posedge ring_clk);
     ring_cycles++;
-    if (update && !shift) last_update_cycle = cycle;
+    if (edges_to_load > 0) begin
+      edges_to_load--;
+      if (edges_to_load == 0) load_edge_cycle = cycle;
+    end
+    if (update && !shift) begin
+      last_update_cycle = cycle;
+      // A core reset planned against this update: rst_n falls at the next clk falling edge
+      // plus the planned number of cycles, and the edge of a result load 4 cycles on is noted
+      if (reset_after_update >= 0) begin
+        core_reset_from = cycle + reset_after_update;
+        core_reset_until = core_reset_from + core_reset_cycles();
+        reset_after_update = -1;
+        edges_to_load = 4;
+      end
+    end
     @(negedge ring_clk);
     ring_shift = 1'b0;
     ring_update = 1'b0;
@@ -1387,8 +1404,14 @@ module majuro_adt_tb;
     while (cycle < target) @(negedge clk);
   endtask
 
+  // The core reset's minimum: 80 ns, 8 clk cycles and 3 ring_clk cycles
   function automatic longint core_reset_cycles();
-    return longint'($ceil(CORE_RESET_NS / period_ns)) > 8 ? longint'($ceil(CORE_RESET_NS / period_ns)) : 8;
+    longint cycles;
+    cycles = longint'($ceil(CORE_RESET_NS / period_ns));
+    if (cycles < 8) cycles = 8;
+    if (longint'($ceil(3.0 * ring_period_ns / period_ns)) > cycles)
+      cycles = longint'($ceil(3.0 * ring_period_ns / period_ns));
+    return cycles;
   endfunction
 
   // Pulse rst_n low for its minimum time and wait until the core runs again
@@ -2211,7 +2234,7 @@ module majuro_adt_tb;
     expect_value(ADDRESS_THRESHOLD + 16'd4, register_value(ADDRESS_THRESHOLD + 16'd4), "after updates during shifting");
 
     // A second update at each cycle of a transfer: refused with the pending result up to
-    // the load 4 cycles after the first update, busy for 2 cycles, then accepted. Only the
+    // the load 4 cycles after the first update, busy for 4 cycles, then accepted. Only the
     // transfer runs at 20 ns, the frames are shifted at 2.2 ns.
     note("second update in every cycle of a transfer");
     /*verilator unroll_disable*/
@@ -2235,8 +2258,7 @@ module majuro_adt_tb;
         else if (!result[83] && result[86:84] == STATUS_OK) outcome = 2;
       end
       if (outcome < 0) fail($sformatf("second update %0d cycles after the first: %s", delay, frame_text(result)));
-      else if ((delay <= 4 && outcome != 0) || (delay inside {5, 6} && outcome != 1) ||
-               (delay == 7 && outcome == 0) || (delay >= 8 && outcome != 2))
+      else if ((delay <= 4 && outcome != 0) || (delay inside {[5:8]} && outcome != 1) || (delay >= 9 && outcome != 2))
         fail($sformatf("second update %0d cycles after the first answered %0d", delay, outcome));
       classes.push_back(outcome);
       idle_ring(16);
@@ -2319,6 +2341,8 @@ module majuro_adt_tb;
     bit bit_out;
     int slot;
     int reset_delays [13] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 15};
+    string expected_text;
+    string place_text;
 
     bench_start();
     register_addresses(addresses);
@@ -2417,10 +2441,10 @@ module majuro_adt_tb;
     keepalive_stop(base);
     wait_until(base + LATENCY + 2);
 
-    // Each reset in each ring_clk cycle of a write transfer, then read back. The transfer
-    // and the reset run at 20 ns, where the result loads 4 cycles after the update, and
-    // the frames are shifted at 2.2 ns to save time. A core reset that comes after the
-    // load clears a parameter for good, one before it is followed by a second write.
+    // A ring reset in each ring_clk cycle of a write transfer, and a core reset in each
+    // ring_clk cycle of a weight write, then read back: the write is carried out in every
+    // case, as a ring reset leaves the core running and a core reset keeps the SRAMs. The
+    // transfer and the reset run at 20 ns and the frames are shifted at 2.2 ns.
     note("resets in each cycle of a transfer");
     /*verilator unroll_disable*/
     foreach (reset_delays[index]) begin
@@ -2428,6 +2452,7 @@ module majuro_adt_tb;
       for (int target = 0; target < 2; target++)
         for (int which = 0; which < 2; which++) begin
           automatic int delay = reset_delays[index];
+          if (target == 0 && which == 0) continue;
           address = target == 0 ? ADDRESS_THRESHOLD + 16'(delay % 8)
                                 : ADDRESS_WEIGHT + 16'(256 * (delay % 8) + 32 * slot + delay);
           old_value = register_value(address);
@@ -2448,19 +2473,64 @@ module majuro_adt_tb;
           idle_ring(8);
           set_ring_period(2.2);
           read_back_value(address, value);
-          if (which == 1 || target == 1 || delay <= 1) begin
-            if (value !== new_value)
-              fail($sformatf("%s reset %0d cycles after the update: %04h reads %016h, expected %016h",
-                             which == 0 ? "core" : "ring", delay, address, value, new_value));
-          end else if (delay >= 4) begin
-            if (value !== 64'd0)
-              fail($sformatf("core reset %0d cycles after the update: %04h reads %016h, expected 0", delay, address, value));
-          end else if (value !== new_value && value !== 64'd0) begin
-            fail($sformatf("core reset %0d cycles after the update: %04h reads %016h, expected %016h or 0",
-                           delay, address, value, new_value));
-          end
+          if (value !== new_value)
+            fail($sformatf("%s reset %0d cycles after the update: %04h reads %016h, expected %016h",
+                           which == 0 ? "core" : "ring", delay, address, value, new_value));
           apply_write(address, value);
         end
+    end
+
+    // A core reset whose fall is swept in clk cycles across a THRESHOLD write, at 20 ns and
+    // at 62 ns. The reset state rises at the second clk edge after rst_n falls. If it is
+    // up before the edge where the result loads (4 ring_clk cycles after the update), the
+    // request stays high, the core writes again after the reset and the register reads the
+    // new value; if it comes after that edge, the reset clears the register for good. In
+    // the clk cycle of the load edge either is right. Either way the result frame, shifted
+    // out once both the reset and the transfer have ended, has done 1, refused 0, status OK
+    // and the data as sent.
+    note("core reset in each clk cycle of a transfer");
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < 2; pass++) begin
+      automatic real transfer_ns = pass == 0 ? 20.0 : 62.0;
+      automatic longint step = pass == 0 ? 1 : 8;
+      automatic longint span = longint'($ceil(5.0 * transfer_ns / period_ns));
+      automatic int kept = 0;
+      automatic int cleared = 0;
+      /*verilator unroll_disable*/
+      for (longint offset = 0; offset <= span; offset += step) begin
+        automatic int expected;
+        address = ADDRESS_THRESHOLD + 16'(offset % 8);
+        new_value = 64'(random_range(1, 18'h3_FFFF));
+        frame = frame_of(COMMAND_WRITE, address, new_value);
+        set_ring_period(2.2);
+        shift_ring(frame, unused);
+        set_ring_period(transfer_ns);
+        reset_after_update = offset;
+        update_ring(update_cycle);
+        idle_ring(4);
+        wait_until(core_reset_until + 8);
+        idle_ring(12);
+        set_ring_period(2.2);
+        poll(frame, '0, result);
+        read_back_value(address, value);
+        if (result !== {9'd0, 3'(STATUS_OK), 1'b0, 1'b1, frame[81:0]})
+          fail($sformatf("core reset falling %0d clk cycles after the update at %0.0f ns: result %s",
+                         offset, transfer_ns, frame_text(result)));
+        // 1: the new value, 0: cleared, -1: either
+        expected = core_reset_from + 2 < load_edge_cycle ? 1 : core_reset_from + 2 > load_edge_cycle ? 0 : -1;
+        expected_text = expected == 1 ? "the new value" : "0";
+        if (expected == -1) expected_text = "the new value or 0";
+        place_text = core_reset_from + 2 > load_edge_cycle ? "after" : "before";
+        if (value === new_value) kept++;
+        else if (value === 64'd0) cleared++;
+        if ((expected == 1 && value !== new_value) || (expected == 0 && value !== 64'd0) ||
+            (expected == -1 && value !== new_value && value !== 64'd0))
+          fail($sformatf("core reset falling %0d clk cycles after the update at %0.0f ns, state up in clk cycle %0d, %s the load edge in cycle %0d: %04h reads %016h, expected %s",
+                         offset, transfer_ns, core_reset_from + 2, place_text, load_edge_cycle, address, value,
+                         expected_text));
+        apply_write(address, value);
+      end
+      note($sformatf("core reset sweep at %0.0f ns: %0d falls kept the write, %0d cleared it", transfer_ns, kept, cleared));
     end
 
     // Test mode: with scan_mode = 1 each reset follows its port, so the core is in
