@@ -78,15 +78,13 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) --out build/signoff/early
 
 # Continuous integration
-ci: model cases function reset-x ci-flow shares-synth early threshold-model threshold-cases threshold-bench
+ci: model cases function reset-x ci-flow shares-synth early
 
-# Full rebuild and sign-off of release 1.2 and of the threshold ECO on it
+# Full rebuild, sign-off and own measurements
 signoff:
 	rm -rf build/flow
 	$(MAKE) flow-all
-	$(MAKE) threshold-layout
 	$(MAKE) signoff-run measure
-	$(MAKE) threshold-signoff-run threshold-measure
 
 # A release passes SIGNOFF_FLAGS=--release
 signoff-run:
@@ -108,34 +106,29 @@ power-workloads:
 exception-endpoints:
 	DESIGN_FILE=$(FINAL) SPEF_FILE=$(FINAL:.odb=.spef) openroad -exit -no_init -threads 4 scripts/exception_endpoints.tcl
 
-# Layout picture, of release 1.3 unless PICTURE_FINAL names another database
-PICTURE_FINAL ?= build/flow/results/asap7/majuro_adt/threshold/6_final.odb
+# Layout picture of the final database, unless PICTURE_FINAL names another
+PICTURE_FINAL ?= $(FINAL)
 
 layout-picture:
 	mkdir -p build
 	klayout -zz -r scripts/layout_picture.py -rd odb=$(PICTURE_FINAL) -rd png=build/layout.png
 
-# Hand-off views, one corner per session
-# The views are release 1.3's, from the threshold ECO's database, and
-# handoff-1.2 writes release 1.2's from the timing ECO's. Each corner is a
-# triple of name, ORFS library list and the clock-to-output edge its model
-# carries: the fast view serves hold at the top.
+# Hand-off views from the final database, one corner per session. Each
+# corner is a triple of name, ORFS library list and the clock-to-output edge
+# its model carries: the fast view serves hold at the top.
 ORFS_PRINT    = $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
 SRAM_LIB      = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 HANDOFF_DIR  ?= build/handoff
-HANDOFF_FINAL ?= build/flow/results/asap7/majuro_adt/threshold/6_final.odb
+HANDOFF_FINAL ?= $(FINAL)
 VIEW_CORNERS  = slow:WC:late typical:TC:late fast:BC:early
 VIEW_LIBS     = $$($(ORFS_PRINT) print-$${view\#*:}_NLDM_LIB_FILES | sed 's/^[^:]*: //') $(SRAM_LIB)
 HANDOFF_RUN   = FINAL_ODB=$(HANDOFF_FINAL) HANDOFF_DIR=$(HANDOFF_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
                 openroad -no_init -threads 4 -exit scripts/handoff.tcl
 
-.PHONY: handoff-views handoff-1.2 check-views check-views-spoiled
+.PHONY: handoff-views check-views check-views-spoiled
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory check-views
-
-handoff-1.2:
-	$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(FINAL) HANDOFF_DIR=build/handoff-1.2
 
 handoff-views:
 	mkdir -p $(HANDOFF_DIR)
@@ -163,53 +156,3 @@ check-views:
 # Spoil a copy of the views and see the check fail on each spoiled item
 check-views-spoiled:
 	$(CHECK_VIEWS) --spoil $(HANDOFF_DIR)
-
-# Release 1.3 threshold ECO
-# The release 1.2 sources stay as they are. eco/threshold.patch turns a copy
-# of them under build/threshold into release 1.3 (score >= THRESHOLD), and
-# eco/make_patch.sh writes the patch from an edited copy.
-THRESHOLD_DIR    = build/threshold
-THRESHOLD_PATCH  = eco/threshold.patch
-THRESHOLD_CONFIG = signoff/majuro_adt_threshold.toml
-
-.PHONY: threshold-copy threshold-model threshold-cases threshold-bench threshold-coverage \
-        threshold-mutants threshold-function
-
-# Copy the release 1.2 sources and patch them. A hunk that patch places with an
-# offset or fuzz fails the copy too, because the patch must stay exact.
-threshold-copy:
-	rm -rf $(THRESHOLD_DIR)
-	mkdir -p $(THRESHOLD_DIR)/model $(THRESHOLD_DIR)/tests
-	cp -r rtl tb design.json $(THRESHOLD_DIR)/
-	cp model/*.py $(THRESHOLD_DIR)/model/
-	cp -r tests/cases $(THRESHOLD_DIR)/tests/
-	@cd $(THRESHOLD_DIR) && log=$$(patch -p1 --no-backup-if-mismatch --fuzz=0 --batch -i $(abspath $(THRESHOLD_PATCH)) 2>&1); \
-	    status=$$?; echo "$$log"; \
-	    if [ $$status -ne 0 ] || echo "$$log" | grep -q '^Hunk'; then \
-	        echo "threshold-copy: $(THRESHOLD_PATCH) does not apply cleanly" >&2; exit 1; \
-	    fi
-	python3 eco/relocate_copy.py $(THRESHOLD_DIR)
-
-threshold-model: threshold-copy
-	python3 $(THRESHOLD_DIR)/model/test_model.py
-
-# Regenerate the cases in the copy and compare them with the patched ones
-threshold-cases: threshold-copy
-	rm -rf build/threshold-cases
-	cp -r $(THRESHOLD_DIR)/tests/cases build/threshold-cases
-	python3 $(THRESHOLD_DIR)/model/gen_cases.py
-	diff -r build/threshold-cases $(THRESHOLD_DIR)/tests/cases
-
-threshold-bench: threshold-copy
-	signoff run $(THRESHOLD_CONFIG) --only lock,design,bench --out build/signoff/threshold-bench
-
-threshold-coverage: threshold-copy
-	signoff run $(THRESHOLD_CONFIG) --only coverage --out build/signoff/threshold-coverage
-
-threshold-mutants: threshold-copy
-	signoff run $(THRESHOLD_CONFIG) --only mutants --out build/signoff/threshold-mutants
-
-threshold-function: threshold-copy
-	signoff run $(THRESHOLD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/threshold-function
-
-include eco/eco.mk

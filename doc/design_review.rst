@@ -52,9 +52,17 @@ named.
      - serious
      - Held word, result and status have no reset; resets clear only the
        request, the acknowledge and control; an update during an open
-       transfer is answered ``BUSY``; the all-zero frame is a no-op.
-     - ``resets`` (each reset in each ``ring_clk`` cycle of a transfer, then
-       readback)
+       transfer is answered ``BUSY``; the all-zero frame is a no-op. The ring
+       side loads the result after two samples of the acknowledge with no core
+       reset seen, and keeps the request high two edges past the load, until
+       the reset-state samples of the edge before the load and of the load
+       edge are in; a core reset in them keeps the request high, so the core
+       carries the command out again after the reset. The core reset lasts at
+       least 3 ``ring_clk`` cycles.
+     - ``resets`` (a ring reset in each ``ring_clk`` cycle of a transfer, a
+       core reset falling in each ``clk`` cycle across a ``THRESHOLD`` write
+       at 20 ns and in 12-cycle steps at 62 ns, result frame and readback);
+       ``ring`` (second update in each cycle of a transfer)
    * - R5
      - A long core reset delayed the answer past a fixed wait, and the status
        load overwrote bits in transit for other nodes.

@@ -379,8 +379,10 @@ Resets and start-up
 -------------------
 
 Both resets are asynchronous and active low, and each enters its own
-synchronizer. Hold ``rst_n`` low for at least 80 ns and 8 ``clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with both clocks running.
+synchronizer. Hold ``rst_n`` low for at least 80 ns, 8 ``clk`` cycles and 3
+``ring_clk`` cycles, and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with
+both clocks running. With ``ring_clk`` slower than 26.7 ns, the 3 ``ring_clk``
+cycles are the longest of the three.
 What each reset clears and keeps, and how a reset meets a transfer on the
 ring, is in the specification, section Resets.
 

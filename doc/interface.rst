@@ -29,7 +29,8 @@ Ports
      - 1
      - async
      - N
-     - core reset, active low
+     - core reset, active low; low for at least 80 ns, 8 ``clk`` cycles and
+       3 ``ring_clk`` cycles
    * - ``ring_clk``
      - in
      - 1
@@ -193,8 +194,8 @@ In release 1.3, bit *i* of ``east_algo`` can be 1 only for a filled event
 whose score is at least ``THRESHOLD[i]`` (``score >= THRESHOLD[i]``).
 ``PRESCALE[i]`` then selects which of those events set it, as the
 specification describes in section Score and algorithm bits. A threshold of 0
-lets every filled event through, score 0 included. In release 1.2 the score
-must be above the threshold (``score > THRESHOLD[i]``).
+lets every filled event through, score 0 included. In releases 1.2 and 1.2.1
+the score must be above the threshold (``score > THRESHOLD[i]``).
 
 Ring
 ----
@@ -261,10 +262,12 @@ Handshake
    * - no transfer open and the core not in reset
      - bits 81:0 are copied to the holding register and the request rises
        (accepted)
-   * - a request is high (its result not loaded yet)
+   * - a request is high and its result has not loaded
      - refused: the refused flag is set and the frame is dropped; the pending
        result later loads with refused = 1
-   * - the request has fallen but the acknowledge is still seen high
+   * - the result has loaded and the request is still high (the two edges
+       after the load), or the request has fallen but the acknowledge is
+       still seen high
      - refused: done = 1, refused = 1 and status ``BUSY`` are written into the
        register at once; the other bits stay as shifted in
    * - the core is in reset, no request is high and no acknowledge is seen
@@ -273,25 +276,44 @@ Handshake
 The rows are taken in this order, so an update while the core is in reset and
 the acknowledge is still seen high is answered ``BUSY``. The core takes the held
 word about three ``clk`` cycles after the request rises, carries out the
-command, and raises its acknowledge. The ring side takes the acknowledge only
-after two samples of it with no core reset seen, so that a core reset right
-after an update cannot make it load a stale result. At the first ``ring_clk``
-edge after that where ``ring_shift`` is low, it loads the result frame (the data of the result, the held address and
-command, done = 1, refused = the refused flag, the status code) and drops the
-request, and it clears the refused flag. The core then drops its acknowledge,
-and the transfer is closed when the ring side sees it low. The result is never
-loaded while ``ring_shift`` is high, so a stream that passes through the node
-is never disturbed, even during a long core reset.
+command, and raises its acknowledge.
+
+The ring side samples the acknowledge and the core's reset state at every
+``ring_clk`` edge, each through a two-flop synchronizer, so that an edge acts
+on the samples taken two edges before it. The result loads at edge *k*, the
+first edge with ``ring_shift`` low at which the request is high, the samples
+of the acknowledge taken at edges *k* - 3 and *k* - 2 are both high, and the
+sample of the reset state taken at edge *k* - 2 shows no core reset. At that
+edge the ring side loads the result frame (the data of the result, the held
+address and command, done = 1, refused = the refused flag, the status code)
+and clears the refused flag. The request stays high for two more edges, *k* + 1
+and *k* + 2, which act on the reset-state samples of edges *k* - 1 and *k*:
+
+* If neither shows a core reset, the request falls at edge *k* + 2. The core
+  then drops its acknowledge, and the transfer is closed at edge *k* + 5, where
+  the ring side acts on the first sample of it low.
+* If either shows a core reset, the transfer stays open and the request stays
+  high. The core carries the command out again once it leaves reset, and its
+  result loads again by the same rule, in place of whatever the shift register
+  holds then, with refused = 1 if an update was refused meanwhile.
+
+The result is never loaded while ``ring_shift`` is high, so a stream that
+passes through the node is never disturbed, even during a long core reset.
+What a core reset in each cycle of a transfer does to the command follows from
+this rule and is listed in the specification, section Resets.
 
 A command takes 4 ``ring_clk`` cycles from ``ring_update`` to the result load
-when ``ring_shift`` stays low, and the transfer closes about 3 cycles later.
-An update in the first two cycles after the load is answered ``BUSY``. Because every frame that
+when ``ring_shift`` stays low, and the transfer closes 5 cycles after the load:
+an update in the first four cycles after the load is answered ``BUSY``, and
+one from the fifth on is accepted. Because every frame that
 you shift in carries done = 0, you should poll: shift 96 bits (the next
 command, or an all-zero frame) and look at the frame that comes out. Until done
 is 1 the command has not finished; pulse ``ring_update`` for a new command only
 after done has been seen. A frame that comes out with refused = 1 belongs to
 the earlier command, and the command that you applied meanwhile was dropped:
-apply it again.
+apply it again. After a core reset a result can load a second time, over a
+frame that you have shifted in, so check the command and address of each
+result against the command that you applied.
 
 Status codes
 ~~~~~~~~~~~~
@@ -445,7 +467,8 @@ latent mean *j*. Every other address answers ``BAD_ADDRESS``.
    * - 11
      - ``BEAT_ERROR``
      - sticky
-     - a late, missing or extra beat, or a beat in a frame without a strobe
+     - a late, missing or extra beat, or a beat in a frame that a wrap
+       started, in a frame that carries an event
    * - 12
      - ``EVENTS_DROPPED``
      - sticky
@@ -487,12 +510,17 @@ Where requests meet
      - the counter keeps its number and then takes the offset; ``ORBIT_ERROR``
        compares the offset with the kept number
    * - core reset with a request high
-     - the request is carried out after the reset (see the specification,
-       section Resets)
+     - carried out after the reset if the core's reset state is up at or
+       before the edge where the result loads; otherwise carried out once,
+       before the reset (see the specification, section Resets)
    * - ring reset with a request high
-     - carried out, result not returned; lost if the core is in reset too
+     - carried out, result not returned; if the core is in reset too, lost, or
+       carried out if the core leaves its reset less than two ``clk`` cycles
+       after the request falls
    * - both resets together
-     - both sides start clean; a request in flight is lost
+     - both sides start clean; a request in flight is lost, or carried out if
+       the core leaves its reset less than two ``clk`` cycles after the request
+       falls
    * - scan shift (``scan_en`` = 1)
      - SRAM ``ce_in`` and ``we_in`` are held low; weights are unchanged
 

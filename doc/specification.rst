@@ -132,8 +132,8 @@ The score is the sum of the squares of the eight latent means, at most
 a filled event passes when ``score >= THRESHOLD[i]`` (18-bit unsigned). The
 threshold is thus the lowest passing score. A threshold of 0 passes every
 filled event, score 0 included, and a threshold above 131072 passes none.
-The comparison is inclusive from release 1.3 on, and release 1.2 passes an
-event only when ``score > THRESHOLD[i]``.
+The comparison is inclusive from release 1.3 on. Releases 1.2 and 1.2.1
+pass an event only when ``score > THRESHOLD[i]``.
 
 Each bit has a 16-bit prescale counter ``C[i]``. On a filled crossing:
 
@@ -187,7 +187,8 @@ counter (0 to 3563) gives each frame its crossing number:
 
 A strobe with ``west_orbit`` loads ``CROSSING_OFFSET`` in place of the number
 in the table. If the counter would have taken another value, ``ORBIT_ERROR``
-is set. An offset of 0 thus expects the marker when the counter wraps to 0,
+is set, except at the first strobe after a reset, which has no number to
+compare. An offset of 0 thus expects the marker when the counter wraps to 0,
 and an offset *k* expects it at *k*. Offsets above 3563 count on to 4095 and
 wrap to 0; do not write them.
 
@@ -398,7 +399,8 @@ a load. With ``scan_mode`` = 1 the internal reset follows the reset port.
        counters, events in flight, prescale counters, east outputs, the
        acknowledge and the core's command state
      - SRAM contents, the core's result and status registers
-     - 80 ns and 8 ``clk`` cycles, with both clocks running
+     - 80 ns, 8 ``clk`` cycles and 3 ``ring_clk`` cycles, with both clocks
+       running
    * - ``ring_rst_n``
      - shift register (``ring_out`` = 0), request, refused flag
      - holding register
@@ -410,22 +412,58 @@ first ``west_strobe`` that the core acts on is sampled at the fifth rising
 ``clk`` edge after ``rst_n`` rises, and the first ``ring_shift`` or
 ``ring_update`` at the fifth ``ring_clk`` edge after ``ring_rst_n`` rises.
 
-The core reset's minimum covers the ring side: it must see the core's reset
-state through its synchronizer to answer ``IN_RESET``, and the acknowledge must
-fall on the ring side before the core can raise it again. The ring reset's
-minimum lets the core see the request fall and drop its acknowledge, so the
-ring side never sees a stale acknowledge after its reset.
+The core reset's minimum covers the ring side, which sees the core's reset
+state through its synchronizer, one sample at each ``ring_clk`` edge. A load
+at edge *k* is decided on the sample of edge *k* - 2 and confirmed on those of
+edges *k* - 1 and *k* (interface document, Handshake). A core reset whose state
+comes up just after the sample of edge *k* - 2 must still be up at edge *k*, so
+that the ring side sees it and keeps the request high, and it must keep the
+core from starting the command again before edge *k*, because the load takes
+the core's result and status as they are at that edge. Both need the reset
+state up for more than two ``ring_clk`` periods, and the third period allows
+for a sample taken as the state changes: hence 3 ``ring_clk`` cycles, which
+the 80 ns already give at 20 ns. With that minimum no core reset passes
+between two samples, so the ring side can answer ``IN_RESET`` to an update that
+it applies while it sees the reset, and the acknowledge falls on the ring side
+before the core can raise it again. The
+ring reset's minimum lets the core see the request fall and drop its
+acknowledge, so the ring side never sees a stale acknowledge after its reset.
 
-A request that the ring side raised before a core reset is still high after
-it, so the core carries it out once it leaves reset. If the core had already
-acknowledged it, it is carried out a second time with the same effect, except
-that a parameter written before the reset is cleared by the reset and written
-again. A request caught by a ring reset has been high for at least one
-``ring_clk`` cycle, so a running core has taken it and carries it out; its
-result is not returned. If the core is in reset at the same time, the request
-is lost. In both cases you should read the addressed register or word back.
-Until the lost transfer's acknowledge has fallen, a new ``ring_update`` is
-refused with ``BUSY``.
+A core reset meets an accepted transfer as follows, by the ``ring_clk`` cycle
+in which its reset state comes up. Edge *k* is the edge where the result
+loads if no reset comes, the fourth after the update when ``ring_shift`` stays
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core reset state up
+     - Outcome
+   * - at or before edge *k* - 2
+     - no result loads before the reset; the request is still high after it,
+       the core carries the command out once it leaves reset, and its result
+       loads
+   * - after edge *k* - 2, up to edge *k*
+     - the result from before the reset loads at edge *k*; the request stays
+       high, the core carries the command out again once it leaves reset, and
+       its result loads again
+   * - after edge *k*
+     - the request falls at edge *k* + 2 and the command is not carried out
+       again
+
+In the ``clk`` cycle of edge *k* either of the last two can happen. The core
+takes a request that is still high after its reset at the fifth rising ``clk``
+edge after ``rst_n`` rises, with the first strobe, because its request
+synchronizer is not reset. A command carried out a second time has the same
+effect, except that a parameter written before the reset is cleared by the
+reset and written again. A core reset after edge *k* clears a parameter that
+the command wrote, for good. A request caught by a ring reset has been high for
+at least one ``ring_clk`` cycle, so a running core has taken it and carries it
+out; its result is not returned. If the core is in reset at the same time, the
+request is lost, or carried out if the core leaves its reset less than two
+``clk`` cycles after the request falls. In both cases you should read the
+addressed register or word back. Until the lost transfer's acknowledge has
+fallen, a new ``ring_update`` is refused with ``BUSY``.
 
 Scan
 ~~~~
@@ -785,8 +823,10 @@ were counted on that layout in the flow's view.
      - 68
      - The acknowledge and the core's reset state pass two-flop
        synchronizers, and the result and status stay still while the
-       acknowledge is high. Only the skew among their bits must stay within a
-       core period.
+       acknowledge is high. A core reset keeps them, and with its minimum of 3
+       ``ring_clk`` cycles (section Resets) they also stay still until the
+       ring side has seen the reset. Only the skew among their bits must stay
+       within a core period.
    * - func
      - ``set_max_delay 891 -ignore_clock_latency``
      - clock ``ring_clk``

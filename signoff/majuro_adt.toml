@@ -55,7 +55,7 @@ reason = "the held command word stays stable while the request is high; the core
 scheme = "qualified"
 from = ["u_config.result_data", "u_config.result_status"]
 to = ["u_ring.frame"]
-reason = "the core's result and status stay stable while the acknowledge is high; the ring side loads them into its frame only after two samples of the acknowledge synchroniser"
+reason = "the core's result and status stay stable while the acknowledge is high, and through a core reset, which keeps them, until the ring side has seen it, given the reset's minimum of 3 ring_clk cycles; the ring side loads them into its frame only after two samples of the acknowledge synchroniser with no core reset seen"
 
 [[crossing]]
 scheme = "reset"

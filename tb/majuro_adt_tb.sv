@@ -2343,6 +2343,9 @@ module majuro_adt_tb;
     int reset_delays [13] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 15};
     string expected_text;
     string place_text;
+    logic [95:0] read_result;
+    logic [15:0] next_address;
+    logic [63:0] next_value;
 
     bench_start();
     register_addresses(addresses);
@@ -2480,8 +2483,8 @@ module majuro_adt_tb;
         end
     end
 
-    // A core reset whose fall is swept in clk cycles across a THRESHOLD write, at 20 ns and
-    // at 62 ns. The reset state rises at the second clk edge after rst_n falls. If it is
+    // A core reset whose fall is swept across a THRESHOLD write, in steps of one clk cycle
+    // at 20 ns and of 12 (10.7 ns) at 62 ns. The reset state rises at the second clk edge after rst_n falls. If it is
     // up before the edge where the result loads (4 ring_clk cycles after the update), the
     // request stays high, the core writes again after the reset and the register reads the
     // new value; if it comes after that edge, the reset clears the register for good. In
@@ -2489,30 +2492,42 @@ module majuro_adt_tb;
     // out once both the reset and the transfer have ended, has done 1, refused 0, status OK
     // and the data as sent.
     note("core reset in each clk cycle of a transfer");
+    // Each step shifts the write's result out while it shifts the read-back in, and the
+    // read-back's result out while it shifts the next step's write in.
+    address = ADDRESS_THRESHOLD;
+    new_value = 64'(random_range(1, 18'h3_FFFF));
+    frame = frame_of(COMMAND_WRITE, address, new_value);
+    set_ring_period(2.2);
+    shift_ring(frame, unused);
     /*verilator unroll_disable*/
     for (int pass = 0; pass < 2; pass++) begin
       automatic real transfer_ns = pass == 0 ? 20.0 : 62.0;
-      automatic longint step = pass == 0 ? 1 : 8;
+      automatic longint step = pass == 0 ? 1 : 12;
       automatic longint span = longint'($ceil(5.0 * transfer_ns / period_ns));
       automatic int kept = 0;
       automatic int cleared = 0;
       /*verilator unroll_disable*/
       for (longint offset = 0; offset <= span; offset += step) begin
         automatic int expected;
-        address = ADDRESS_THRESHOLD + 16'(offset % 8);
-        new_value = 64'(random_range(1, 18'h3_FFFF));
-        frame = frame_of(COMMAND_WRITE, address, new_value);
-        set_ring_period(2.2);
-        shift_ring(frame, unused);
+        automatic logic [95:0] read_frame;
+        automatic logic [95:0] next_frame;
         set_ring_period(transfer_ns);
         reset_after_update = offset;
         update_ring(update_cycle);
         idle_ring(4);
         wait_until(core_reset_until + 8);
-        idle_ring(12);
+        idle_ring(10);
         set_ring_period(2.2);
-        poll(frame, '0, result);
-        read_back_value(address, value);
+        read_frame = frame_of(COMMAND_READ, address, '0);
+        poll(frame, read_frame, result);
+        update_ring(update_cycle);
+        next_address = ADDRESS_THRESHOLD + 16'((offset + step) % 8);
+        next_value = 64'(random_range(1, 18'h3_FFFF));
+        next_frame = pass == 1 && offset + step > span ? '0 : frame_of(COMMAND_WRITE, next_address, next_value);
+        poll(read_frame, next_frame, read_result);
+        value = read_result[63:0];
+        if (read_result !== {9'd0, 3'(STATUS_OK), 1'b0, 1'b1, read_frame[81:64], value})
+          fail($sformatf("read-back after a core reset: %s", frame_text(read_result)));
         if (result !== {9'd0, 3'(STATUS_OK), 1'b0, 1'b1, frame[81:0]})
           fail($sformatf("core reset falling %0d clk cycles after the update at %0.0f ns: result %s",
                          offset, transfer_ns, frame_text(result)));
@@ -2529,6 +2544,9 @@ module majuro_adt_tb;
                          offset, transfer_ns, core_reset_from + 2, place_text, load_edge_cycle, address, value,
                          expected_text));
         apply_write(address, value);
+        address = next_address;
+        new_value = next_value;
+        frame = next_frame;
       end
       note($sformatf("core reset sweep at %0.0f ns: %0d falls kept the write, %0d cleared it", transfer_ns, kept, cleared));
     end
