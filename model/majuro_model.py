@@ -262,6 +262,26 @@ class MajuroModel:
             return OK, data
         return BAD_COMMAND, data
 
+    def command_with_core_reset(self, command, address, data, reset_after_load):
+        """Carry out an accepted ring command that a core reset meets.
+
+        The specification, section Resets, gives the outcome by the ring_clk
+        edge where the core's reset state comes up, against the edge where the
+        result loads. At or before that edge the request is still high after
+        the reset, so the command is carried out again once the core leaves
+        reset, and its result loads again. After that edge the command has
+        been carried out once, before the reset, which clears what it wrote to
+        a parameter. A command that the core had not yet taken when the reset
+        came ends as one carried out twice, since the reset clears all that the
+        first one changes but the SRAMs, where the second writes the same word.
+        Returns the result (status, data field) that loads last.
+        """
+        result = self.command(command, address, data)
+        self.reset()
+        if not reset_after_load:
+            result = self.command(command, address, data)
+        return result
+
     def write(self, address, data):
         if address == CONTROL:
             self.run = data & 1

@@ -317,11 +317,37 @@ def test_registers():
     assert model.sticky == mm.STROBE_MISSING
 
 
+def test_core_reset_in_transfer():
+    # A reset at or before the load edge: the write is carried out again
+    model = mm.MajuroModel()
+    result = model.command_with_core_reset(mm.COMMAND_WRITE, mm.THRESHOLD_BASE + 3, 0x2_0001, False)
+    assert result == (mm.OK, 0x2_0001) and model.threshold[3] == 0x2_0001
+
+    # After the load edge the reset clears the parameter for good
+    result = model.command_with_core_reset(mm.COMMAND_WRITE, mm.THRESHOLD_BASE + 3, 0x1_0001, True)
+    assert result == (mm.OK, 0x1_0001) and model.threshold[3] == 0
+
+    # Weights are kept either way
+    for after in (False, True):
+        result = model.command_with_core_reset(mm.COMMAND_WRITE, mm.WEIGHT_BASE + 300, 0x1234, after)
+        assert result == (mm.OK, 0x1234) and model.sram[1][44] == 0x1234
+
+    # Refused while running, then carried out after the reset, which stops the engine
+    assert model.write(mm.CONTROL, 1) == mm.OK
+    result = model.command_with_core_reset(mm.COMMAND_WRITE, mm.PRESCALE_BASE, 7, False)
+    assert result == (mm.OK, 7) and model.prescale[0] == 7 and model.run == 0
+    assert model.write(mm.CONTROL, 1) == mm.OK
+    result = model.command_with_core_reset(mm.COMMAND_READ, mm.WEIGHT_BASE + 300, 0, True)
+    assert result == (mm.RUNNING, 0) and model.run == 0
+    result = model.command_with_core_reset(mm.COMMAND_READ, mm.WEIGHT_BASE + 300, 0, False)
+    assert result == (mm.OK, 0x1234)
+
+
 def main():
     tests = [test_normalizer, test_requantizer, test_layer, test_network,
              test_score_and_prescale, test_crossing_numbers,
              test_dropped_and_empty_events, test_orbit_markers, test_beats,
-             test_registers]
+             test_registers, test_core_reset_in_transfer]
     for test in tests:
         print(f"{test.__name__[5:]} ...", end=" ", flush=True)
         test()
