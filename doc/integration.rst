@@ -17,31 +17,28 @@ was built anew from synthesis. The figures are collected in the tables
 marked with the run, and each is taken from the final layout unless the
 table says otherwise.
 
-Release 1.3
------------
+Release 1.2.1
+-------------
 
-Release 1.3 changes one function: each algorithm threshold is inclusive, as
-the Majuro-ADT specification describes in section Score and algorithm bits.
-It is made as an ECO on release 1.2's final layout. The comparators of the
-score unit are replaced and the nets whose pins changed are routed again,
-while every other cell keeps its place and every other wire its shape.
-Release 1.3 is not signed off yet, and the figures below stay those of
-release 1.2 until its release run.
+Release 1.2.1 repairs the ring node's handshake. In release 1.2 a core reset
+that came up in the two ``ring_clk`` cycles before a result load was not yet
+seen by the ring side, which loaded the result and dropped the request while
+the core was in reset, so that a parameter write answered ``OK`` was lost.
+The ring side now keeps the request high two edges past the load, until it
+has seen the core's reset state at the edge before the load and at the load
+edge; a core reset there keeps the request high, and the core carries the
+command out again after the reset (interface document, Handshake;
+specification, Resets). For the chip this changes three things:
 
-When you move from release 1.2 to release 1.3, take these views again:
+* Hold ``rst_n`` low for 3 ``ring_clk`` cycles as well as 80 ns and 8 ``clk``
+  cycles (see Resets and start-up).
+* A transfer closes 5 ``ring_clk`` cycles after its result load, not 3: an
+  update in the first four cycles after the load is answered ``BUSY``.
+* After a core reset a result can load a second time; compare the command
+  and address of each result with the command that you applied.
 
-* the GDS, the netlist and the three SPEF files, which hold the new cells
-  and wires
-* the three Liberty views, written from the new layout (their arcs moved by
-  up to 2.4 ps at the slow corner in the trial)
-* the SDC files of each mode and corner, whose port budgets are the same
-  but refer to another register at the mean clock arrival
-
-The LEF abstract, the pins, the outline, the supply straps and the register
-map do not change, so the floorplan of the top stays as it is. In the
-trial, ``make handoff`` wrote a LEF equal byte for byte to release 1.2's.
-``make handoff`` writes release 1.3's views, and ``make handoff-1.2`` writes
-release 1.2's into ``build/handoff-1.2``.
+The thresholds still compare strictly (``score > THRESHOLD[i]``). The layout
+is built anew from synthesis, so take every view again.
 
 Views
 -----

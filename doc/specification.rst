@@ -419,10 +419,12 @@ edges *k* - 1 and *k* (interface document, Handshake). A core reset whose state
 comes up just after the sample of edge *k* - 2 must still be up at edge *k*, so
 that the ring side sees it and keeps the request high, and it must keep the
 core from starting the command again before edge *k*, because the load takes
-the core's result and status as they are at that edge. Both need the reset
-state up for more than two ``ring_clk`` periods, and the third period allows
-for a sample taken as the state changes: hence 3 ``ring_clk`` cycles, which
-the 80 ns already give at 20 ns. With that minimum no core reset passes
+the core's result and status as they are at that edge. A core reset whose
+state comes up just after edge *k* must still be up when the request falls at
+edge *k* + 2, so that the core does not take the command again after it. Each
+needs the reset state up for more than two ``ring_clk`` periods, and the third
+period allows for a sample taken as the state changes: hence 3 ``ring_clk``
+cycles, which the 80 ns already give at 20 ns. With that minimum no core reset passes
 between two samples, so the ring side can answer ``IN_RESET`` to an update that
 it applies while it sees the reset, and the acknowledge falls on the ring side
 before the core can raise it again. The
