@@ -17,6 +17,8 @@ fi
 name=$proof
 [ "$expect" = FAIL ] && name=$(basename "$patch" .patch)
 build=${PROOF_BUILD:-build/formal}/$name
+# Absolute, since sby runs inside it and its log is written from there
+case $build in /*) ;; *) build=$PWD/$build ;; esac
 seconds=${PROOF_SECONDS:-1800}
 here=tests/formal
 
