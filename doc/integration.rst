@@ -9,13 +9,14 @@ and the crossing number to the decision logic on its east edge. The ports, the
 register map and the ring frame are in the Majuro-ADT interface document, and
 the function in the Majuro-ADT specification.
 
-Figures are those of release-5, the run of release 1.2, unless a table
-names an earlier run. Release 1.2 keeps the ports, pins, outline, supply
-straps and views of release 1.1, and adds unit clock gates inside the macro,
-which lengthen the clock insertion delay and cut the idle power. Its layout
-was built anew from synthesis. The figures are collected in the tables
-marked with the run, and each is taken from the final layout unless the
-table says otherwise.
+Figures are those of release-7, the run of release 1.2.1, unless a table
+names an earlier run. Release 1.2 kept the ports, pins, outline, supply
+straps and views of release 1.1, and added unit clock gates inside the
+macro, which lengthen the clock insertion delay and cut the idle power.
+Release 1.2.1 changes the ring node only, and its layout was built anew
+from synthesis. The figures are collected in the tables marked with the
+run, and each is taken from the final layout unless the table says
+otherwise.
 
 Release 1.2.1
 -------------
@@ -38,7 +39,10 @@ specification, Resets). For the chip this changes three things:
   and address of each result with the command that you applied.
 
 The thresholds still compare strictly (``score > THRESHOLD[i]``). The layout
-is built anew from synthesis, so take every view again.
+is built anew from synthesis, so take every view again. The pins keep their
+edges and layers, but the pin placer put them at new positions along the
+edges (section Outline and pins): the ``clk`` pin, for one, is at
+x 205.440 um, where the table of earlier releases gave x 214.752 um.
 
 Views
 -----
@@ -100,7 +104,7 @@ edge has none. The positions below give the lower edge of the first pin and
 the upper edge of the last, along the edge. Buses on one edge can overlap
 each other, so take the exact positions from the abstract.
 
-.. list-table:: Pins of rebuild-1
+.. list-table:: Pins of release-7
    :header-rows: 1
 
    * - Ports
@@ -112,77 +116,77 @@ each other, so take the exact positions from the abstract.
      - 128
      - west
      - M4
-     - y 93.120 to 119.064
+     - y 96.288 to 119.064
    * - ``west_valid``, ``west_strobe``
      - 1 each
      - west
      - M4
-     - y 100.704, 100.896
+     - y 105.600, 105.312
    * - ``west_filled``, ``west_orbit``
      - 1 each
      - west
      - M4
-     - y 72.192, 72.384
+     - y 68.160, 68.448
    * - ``east_crossing``
      - 12
      - east
      - M4
-     - y 69.600 to 73.752
+     - y 69.216 to 74.808
    * - ``east_valid``
      - 1
      - east
      - M4
-     - y 69.888
+     - y 69.408
    * - ``east_algo``
      - 8
      - east
      - M4
-     - y 70.656 to 77.976
+     - y 68.544 to 89.688
    * - ``east_score``
      - 18
      - east
      - M4
-     - y 76.224 to 91.320
+     - y 85.440 to 89.496
    * - ``clk``
      - 1
      - north
      - M5
-     - x 214.752
+     - x 205.440
    * - ``ring_clk``
      - 1
      - north
      - M5
-     - x 123.648
+     - x 115.008
    * - ``rst_n``, ``ring_rst_n``
      - 1 each
      - north
      - M5
-     - x 126.240, 124.320
+     - x 114.816, 114.912
    * - ``ring_in``, ``ring_out``
      - 1 each
      - north
      - M5
-     - x 119.232, 115.968
+     - x 113.664, 118.272
    * - ``ring_shift``, ``ring_update``
      - 1 each
      - north
      - M5
-     - x 111.456, 118.944
+     - x 114.432, 113.952
    * - ``scan_en``, ``scan_mode``
      - 1 each
      - north
      - M5
-     - x 231.360, 125.664
+     - x 231.456, 115.200
    * - ``scan_in``
      - 16
      - north
      - M5
-     - x 21.888 to 198.648
+     - x 23.328 to 195.768
    * - ``scan_out``
      - 16
      - north
      - M5
-     - x 41.952 to 214.488
+     - x 41.952 to 213.720
    * - ``VDD``, ``VSS``
      - 26 shapes each
      - inside
@@ -228,7 +232,7 @@ straps. The drop figures below assume ideal supplies on all 26 shapes of
 each net over their whole length, so the drop of your grid up to the straps
 adds to them.
 
-.. list-table:: Static drop, release-5
+.. list-table:: Static drop, release-7
    :header-rows: 1
 
    * - Figure
@@ -236,15 +240,15 @@ adds to them.
    * - supply
      - 0.7 V (typical corner)
    * - power assumed
-     - 73.2 mW on the full workload: 21.5 mW in the standard cells and
+     - 73.4 mW on the full workload: 21.7 mW in the standard cells and
        51.7 mW in the SRAMs (their Liberty view's 23.7 mW plus 3.5 mW
        added for each SRAM)
    * - current
      - about 105 mA in each net
    * - worst drop, ``VSS``
-     - 1.11% (7.8 mV)
+     - 1.06% (7.4 mV)
    * - worst drop, ``VDD``
-     - 1.20% (8.4 mV)
+     - 1.16% (8.1 mV)
    * - limit inside the macro
      - 3% per rail
 
@@ -266,10 +270,11 @@ units and about 40 free flops are clocked, so the macro's clock load on your
 tree is the same in every cycle, while its own power follows the traffic.
 Since release 1.2 every ``clk`` register of a column or of the
 configuration sits behind its unit gate, and the other branches are
-balanced to them, so the mean insertion delay at the slow corner is 67 ps
-longer than in release 1.1 (419.6 against 352.5 ps).
+balanced to them, so the mean insertion delay at the slow corner is longer
+than in release 1.1: 444.8 ps in release 1.2.1, 419.6 ps in release 1.2
+and 352.5 ps in release 1.1.
 
-.. list-table:: Clock arrival at the registers, release-5
+.. list-table:: Clock arrival at the registers, release-7
    :header-rows: 1
 
    * - Clock
@@ -279,49 +284,51 @@ longer than in release 1.1 (419.6 against 352.5 ps).
      - Skew among the flops (ps)
    * - ``clk``
      - slow
-     - 419.6
-     - 435.2, 451.6, 475.1
-     - 39.9
+     - 444.8
+     - 452.8, 477.9, 505.0
+     - 52.2
    * - ``clk``
      - typical
-     - 308.9
+     - 329.5
      - not reported
      - not reported
    * - ``clk``
      - fast
-     - 244.4
-     - 216.5, 226.9, 244.8
-     - 28.3
+     - 262.3
+     - 222.0, 244.0, 268.0
+     - 46.0
    * - ``ring_clk``
      - slow
-     - 187.7
-     - 102.2, 202.9, 212.5
-     - 110.3
+     - 192.2
+     - 103.8, 207.6, 219.5
+     - 115.7
    * - ``ring_clk``
      - typical
-     - 138.4
+     - 141.8
      - not reported
      - not reported
    * - ``ring_clk``
      - fast
-     - 110.4
-     - 53.5, 102.1, 107.4
-     - 53.9
+     - 113.1
+     - 55.0, 104.7, 111.3
+     - 56.2
 
 The mean arrival comes from sign-off's clocks check. It is taken midway
 between the early and late arrival at the registers, leaving out the clock
 gates and the SRAMs. The flop columns come from ``scripts/clock_report.tcl``
 on the final layout, with late arrivals at the slow corner and early ones at
-the fast corner, over the 7,305 flops on ``clk`` and 189 on ``ring_clk``. The
-typical corner was not in that report. The ``clk`` skew of 39.9 ps at the
-slow corner is within the 44.55 ps that the project aims for; the ECO's
-clock trim on the routed layout brought it there from 53.9 ps. The 186
-registers on ``clk`` port paths lie within 21.0 ps of the mean at the slow
-corner, 18.8 ps at the typical and 16.2 ps at the fast corner, against a
-limit of 44.55 ps. The early ``ring_clk``
+the fast corner, over the 7,305 flops on ``clk`` and 191 on ``ring_clk``. The
+typical corner was not in that report. The ``clk`` skew of 52.2 ps at the
+slow corner is over the 44.55 ps that the project aims for: the latest
+flops are the capture and sequencer registers, and the ECO's clock trim on
+the routed layout brought the spread down from 74.6 ps only. It does not
+reach the ports: the 186 registers on ``clk`` port paths lie within 25.3 ps
+of the mean at the slow corner, 17.6 ps at the typical and 16.3 ps at the
+fast corner, against a limit of 44.55 ps, and every path inside the macro
+meets setup and hold at sign-off. The early ``ring_clk``
 flops are its ungated registers, the ring request and the reset
 synchronizers, which the tree does not delay to the gated ones. Sign-off's
-summary figure ``clock_skew_ns`` (101.1 ps) is the largest spread of any one
+summary figure ``clock_skew_ns`` is the largest spread of any one
 clock's register arrivals, taken midway between early and late without the
 SRAM clock pins, and belongs to these ``ring_clk`` registers at the slow
 corner.
@@ -336,7 +343,7 @@ corner. The table does this for the ``clk`` ports, in ps after the rising
 edge at the ``clk`` pin. The ring and scan ports take 40% of their clock's
 period on each side, from that clock's mean arrival in the same way.
 
-.. list-table:: Port windows at the clk pin, release-5
+.. list-table:: Port windows at the clk pin, release-7
    :header-rows: 1
 
    * - Corner
@@ -345,26 +352,26 @@ period on each side, from that clock's mean arrival in the same way.
      - ``east_*`` valid by
      - ``east_*`` changes no earlier than
    * - slow
-     - 819.6
-     - 419.6
-     - 865.6
-     - 419.6
+     - 844.8
+     - 444.8
+     - 890.8
+     - 444.8
    * - typical
-     - 708.9
-     - 308.9
-     - 754.9
-     - 308.9
+     - 729.5
+     - 329.5
+     - 775.5
+     - 329.5
    * - fast
-     - 644.4
-     - 244.4
-     - 690.4
-     - 244.4
+     - 662.3
+     - 262.3
+     - 708.3
+     - 262.3
 
-The windows moved later by the longer insertion delay, 67 ps at the slow
-corner against release 1.1, and keep their width. The worst hold slack of
-the macro is +8.2 ps at the fast corner, from the register
-``u_activation/gen_hidden1[0].bank[19]`` into a scan input, so every port
-path has at least that (release-5). Keep every input stable until the time
+The windows follow the mean insertion delay, 25.2 ps later at the slow
+corner than in release 1.2 and 92.3 ps later than in release 1.1, and keep
+their width. The worst hold slack of the macro is +8.6 ps at the fast
+corner, from the register ``gen_column[0].u_column/accumulate_select`` into
+a scan input, so every port path has at least that (release-7). Keep every input stable until the time
 in the table.
 
 The resets are asynchronous and are bounded to one core period (891 ps) from
@@ -422,29 +429,29 @@ Scan
 ----
 
 Every flop except the four with an asynchronous clear in the reset
-synchronizers, 7,483 in all, sits on one of sixteen chains from
+synchronizers, 7,492 in all, sits on one of sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks. Each scan flop
 passes its inverted output on, so a chain with an odd number of flops
 inverts its data.
 
-.. list-table:: Scan chains of rebuild-1
+.. list-table:: Scan chains of release-7
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops
      - Output
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0, 7
      - ``clk``
      - 486
      - as shifted in
-   * - 2, 4, 7, 9, 12, 14
+   * - 1 to 6, 8 to 14
      - ``clk``
      - 487
      - inverted
    * - 15
      - ``ring_clk``
-     - 187
+     - 189
      - inverted
 
 To shift, set ``scan_mode`` = 1 (test mode, which bypasses the reset
@@ -454,7 +461,7 @@ synchronizers so that the internal resets follow the reset pins) and
 ``scan_en`` is 1 every clock gate passes its clock and the SRAMs are neither
 read nor written. ``scripts/scan_shift.sh`` flushed every chain of the final
 netlist at 10 ns and found all 2,048 SRAM words unchanged (rebuild-1,
-release-1, release-2, release-4 and release-5).
+release-1, release-2, release-4, release-5 and release-7).
 Capture cycles (``scan_en`` = 0 with ``scan_mode`` = 1) have no timing mode
 of their own.
 
@@ -483,11 +490,11 @@ Workload power
 The testbench's three workloads are described in the specification, section
 Workloads. Cell and SRAM power below are from ``scripts/power_workloads.sh``
 at the typical corner with the final parasitics and each workload's own
-activity (release-5). The SRAM figure is the SRAM Liberty view's power, an
+activity (release-7). The SRAM figure is the SRAM Liberty view's power, an
 estimate, since the view is typical-only. Sign-off's IR analysis adds
 3.5 mW for each SRAM on top of it.
 
-.. list-table:: Workload power, release-5
+.. list-table:: Workload power, release-7
    :header-rows: 1
 
    * - Workload
@@ -497,26 +504,29 @@ estimate, since the view is typical-only. Sign-off's IR analysis adds
      - Cells against full
      - Total against full
    * - full
-     - 21.454
-     - 23.713
-     - 45.167
+     - 21.671
+     - 23.696
+     - 45.366
      - 100%
      - 100%
    * - fill
-     - 16.068
-     - 17.814
-     - 33.882
+     - 16.241
+     - 17.801
+     - 34.041
      - 74.9%
      - 75.0%
    * - idle
-     - 1.318
+     - 1.372
      - 1.031
-     - 2.349
-     - 6.1%
-     - 5.2%
+     - 2.402
+     - 6.3%
+     - 5.3%
 
 The project's targets apply to the cell power: idle at most 10% and fill at
-most 80% of full, with full load no higher than release 1.1's 21.603 mW. In
-idle the unit gates stop the columns' and the configuration's trees, so the
-macro draws 1.8 mW less than in release 1.1 (3.167 mW of cell power). Your
-supply design need not change, since the full-load figures fell a little.
+most 80% of full, with full load no higher than release 1.1's 21.603 mW.
+Release 1.2.1 misses the last by 0.3%: its clock tree, built anew on a new
+placement, is larger than release 1.2's (21.454 mW). In idle the unit gates
+stop the columns' and the configuration's trees, so the macro draws 1.8 mW
+less than release 1.1 (3.167 mW of cell power). At full load it draws
+0.07 mW more than release 1.1 and 0.22 mW more than release 1.2; plan the
+supply for the totals above.

@@ -644,7 +644,7 @@ about 1.2 mW, some 6% of full load, and a fill figure that is unchanged at
 about 77%. The workload power script measures both on the clock tree stage's
 placement parasitics and on the final layout. On the final layouts of
 release-4 and release-5 it gave 1.318 mW in idle (6.1% of full load) and
-74.9% for fill.
+74.9% for fill, and on release-7's 1.372 mW (6.3%) and 74.9%.
 
 Clock tree
 ~~~~~~~~~~
@@ -772,12 +772,12 @@ both held at 0.
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-Sign-off counts 16 exceptions, eight in each mode, and 5,400 excepted
-endpoints against 31,986 timed endpoints (release-4 and release-5). Both totals add the two
+Sign-off counts 16 exceptions, eight in each mode, and 5,404 excepted
+endpoints against 31,994 timed endpoints (release-7). Both totals add the two
 modes, and an endpoint is counted once for each exception that covers it, so
 the bound and the hold exception of one path count it twice. Case analysis
 counts as an exception but covers no endpoint in that figure. The endpoints
-below are those of each exception on the final layouts of release-4 and release-5, counted
+below are those of each exception on the final layout of release-7, counted
 with ``scripts/exception_endpoints.tcl`` (``make exception-endpoints``) on
 its SPEF with the Liberty that sign-off reads, and they add up to sign-off's
 total. The flow-only exception is not in the sign-off count. Its endpoints
@@ -852,7 +852,7 @@ were counted on that layout in the flow's view.
      - ``set_false_path -setup``
      - ``scan_en``, ``scan_mode``
      - clock ``ring_clk``
-     - 289
+     - 293
      - The controls stay still while the clocks run, and the core tree's
        latency would fill most of the crossing bound. Hold stays timed.
    * - shift
@@ -871,14 +871,14 @@ were counted on that layout in the flow's view.
      - ``set_max_delay 891 -ignore_clock_latency``
      - ``rst_n``, ``ring_rst_n``
      - any
-     - 2,393
+     - 2,395
      - With the synchronizers bypassed, the resets reach every synchronously
        reset register directly.
    * - shift
      - ``set_false_path -hold``
      - ``rst_n``, ``ring_rst_n``
      - any
-     - 2,393
+     - 2,395
      - The resets are asynchronous to both clocks.
    * - shift
      - ``set_max_delay 891 -ignore_clock_latency``
@@ -909,11 +909,13 @@ In functional mode the resets reach six endpoints: the asynchronous clears of
 the two flops of each reset synchronizer, and the test-mode input of each
 reset multiplexer, where case analysis stops the path. In shift mode
 ``scan_mode`` = 1 passes the reset ports straight to the synchronously reset
-registers, which gives 2,253 data pins, 136 clock-gate enables (the nine
+registers, which gives 2,255 data pins, 136 clock-gate enables (the nine
 unit gates among them) and the four clears. Release 1.1 had 2,246 and 127:
 besides the unit gates, the ``result_write`` registers of columns 1 to 7
 are now registers of their own, where synthesis had merged them into
-column 0's before each column had its own clock.
+column 0's before each column had its own clock. Release 1.2 had 2,253
+data pins; the other two are the ring node's ``closing`` and
+``closing_last``.
 
 From ``clk`` to ``ring_clk`` the crossings end at the 66 frame bits that take
 the core's result and status, at the acknowledge synchronizer and, in
@@ -923,8 +925,8 @@ falls under the reset bound. From ``ring_clk`` to ``clk`` they end at the 82
 command, address and data registers that take the held word, and at the
 request synchronizer. These are the crossings listed under Clocks and rates,
 and no other path joins the two clocks in either mode. The flow-only exception
-ends at the scan enables of the 187 scan flops and two clock gates on
-``ring_clk``, at 99 of their data pins and at one clock-gate enable.
+ends at the scan enables of the 189 scan flops and two clock gates on
+``ring_clk``, at 101 of their data pins and at one clock-gate enable.
 
 Each exception names ports or whole clocks, and none covers a path that it
 does not need. Naming the crossing registers in place of the clocks would

@@ -377,6 +377,46 @@ its own, in the file of the run's name.
      - 0
      - 128
      - 9840.1
+   * - release-7 (global route)
+     - release 1.2.1 from a clean clone of 7010f76: global route and repair, 137 hold buffers
+     - +7.7
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - not read
+   * - release-7 (routed)
+     - detailed route, flow's view on the final report's extraction
+     - +32.2
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - not read
+   * - release-7 (pass 1)
+     - ECO pass ``eco_route``: 20 swaps and hold repair (9 cells added or resized), routed again from the guides; its own closing figures
+     - +24.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - not read
+   * - release-7 (pass 2)
+     - ECO pass ``eco``: clock trim (3 swaps), one slew and one hold swap, wiring unchanged; ``clk`` skew 52.2 ps
+     - +24.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9872.2
+   * - release-7 (sign-off)
+     - sign-off of pass 2 with --record and with --release, SIGNOFF PASS; clock_report.tcl (clk skew 52.2 ps) and power_workloads.sh (full load 21.671 mW) fail
+     - +24.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 9872.2
 
 place-1 and place-2 are the same flow from synthesis: place-2 ran again
 because the functional SDC changed (a flow-only setup exception from the
@@ -422,3 +462,10 @@ threshold-1 ran release 1.3's ECO stage on release-5's databases in a folder
 of its own, its ECO row in the flow's view with ``scan_en`` and
 ``scan_mode`` free. Its overflow is that of the scratch database's global
 route, which routes the changed nets alone.
+
+release-7 is the run of release 1.2.1, from a clean clone on eight threads.
+Its rows up to global route are in the flow's view as the repair log
+reports them, its routed row on the final report's extraction as the ECO's
+first pass read it, and its pass-1 row the ECO stage's own closing figures
+on its own extraction. An earlier run of the same RTL, release-6, was lost
+with its machine in the ECO's first pass and has no row.

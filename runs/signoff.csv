@@ -4,19 +4,19 @@ majuro_adt,bench_latency_cycles,69
 majuro_adt,bench_latency_spread_cycles,0
 majuro_adt,bench_power_from_ns,76765
 majuro_adt,bench_power_to_ns,79746.3
-majuro_adt,cell_area_um2,9853.16
+majuro_adt,cell_area_um2,9872.21
 majuro_adt,core_area_um2,26260.8
 majuro_adt,die_area_um2,28146.9
-majuro_adt,excepted_endpoints,5400
+majuro_adt,excepted_endpoints,5404
 majuro_adt,exceptions,16
-majuro_adt,hold_slack_ns,0.008169
+majuro_adt,hold_slack_ns,0.008586
 majuro_adt,max_delays_ns,0.891
 majuro_adt,period_ns,0.891
-majuro_adt,power_mw,73.1672
-majuro_adt,setup_slack_ns,0.009653
-majuro_adt,synth_cells,72094
-majuro_adt,timed_endpoints,31986
-majuro_adt,wire_length_um,370783
+majuro_adt,power_mw,73.3674
+majuro_adt,setup_slack_ns,0.023971
+majuro_adt,synth_cells,71961
+majuro_adt,timed_endpoints,31994
+majuro_adt,wire_length_um,373187
 majuro_adt_threshold,bench_cycles_per_score,28
 majuro_adt_threshold,bench_latency_cycles,69
 majuro_adt_threshold,bench_latency_spread_cycles,0

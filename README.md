@@ -1,47 +1,49 @@
 # Majuro-ADT
 
-This is **release 1.2** of `majuro_adt`, laid out at commit bc994b7. Its
-run, release-5, is one `make signoff` in a clean clone of that commit with
-`build/` empty, on eight threads. The flow from synthesis to the ECO's final
-GDS took 3 hours 42 minutes, and `make signoff` 4 hours 17 minutes in all.
-It gives **SIGNOFF PASS** with `--release` (29
-checks passed; frozen, antenna, rebuilt, levels and faults not applicable),
-every own script passes, `make handoff` wrote and checked every view (33
-items), and `make proofs` passed all ten items. Release 1.2 is therefore
-**signed off**, and `signoff/pending` was empty at its release. Its first run, release-4 at
-f69466a, missed the `clk` skew (46.6 ps against 44.55 ps); the ECO's clock
-trim was mended and the release was run again (`runs/release-5.rst`).
+This is **release 1.2.1** of `majuro_adt`. Its layout, run release-7, was
+built at commit 7010f76 by `make flow-all` in a clean clone with `build/`
+empty, on eight threads: 4 hours 59 minutes from synthesis to the ECO's final GDS.
+Sign-off and the own measurements ran on that layout in the same clone at
+the same commit; the commits after it change only documents and run
+records. It gives **SIGNOFF PASS** with
+`--release` (28 checks passed; lock, frozen, antenna, rebuilt, levels and
+faults not applicable) and with `--record`, and `make proofs` passed all ten
+items. The clone had no locked limits beside it, so its lock check had
+nothing to compare; `signoff run --only lock` in the working tree of the
+same commit passed. Two own scripts **fail**: `scripts/clock_report.tcl` on
+the `clk` skew (52.2 ps against 44.55 ps) and `scripts/power_workloads.sh`
+on full-load cell power (21.671 mW against release 1.1's 21.603 mW). Release
+1.2.1 is therefore **not signed off** in the project's own sense; both
+misses stand in `signoff/pending`, and release 1.2 (release-5, bc994b7)
+remains the last release with every own target met.
 
-Release 1.3 is in preparation and **not yet signed off**. It makes each
-algorithm threshold inclusive (`score >= THRESHOLD[i]`, where release 1.2
-has `score > THRESHOLD[i]`), as a functional ECO on release 1.2's routed
-database. `eco/threshold.patch` turns a copy of the release 1.2 sources under
-`build/threshold` into release 1.3, and the ECO stage (`eco/`) puts the new
-fan-in cones of the eight `passed` registers into release 1.2's final
-database and routes only the changed nets, with every other wire kept
-(`runs/eco-8.rst`). Its trial on release-5's database, threshold-1
-(`runs/threshold-1.rst`), gave SIGNOFF FAIL on two checks only: sign-off's
-routing check found 110 markers and the kit's deck 18, all between wires
-that the ECO routed and kept ones. They stand in `signoff/pending`. Every
-other check passed, `[frozen]` and `equiv` included, with 442 cells added,
-490 removed, one resized, none moved and 1,326 nets routed again (at most
-3,730), and every own script passed, the `clk` skew at 40.5 ps with the
-tree untouched. Release 1.3 still needs a clean route of its changed nets
-and then its release run: one clean `make signoff`, which rebuilds release
-1.2 and applies the ECO.
+New in 1.2.1: the ring node's handshake is repaired. In release 1.2 a core
+reset that came up in the two `ring_clk` cycles before a result load was not
+yet seen by the ring side, which loaded the result and dropped the request
+while the core was in reset, so a parameter write answered `OK` was lost.
+The ring side now keeps the request high two edges past the load, until the
+core's reset state at the edge before the load and at the load edge has
+been seen, and the core carries a command caught there out again after its
+reset (interface document, Handshake). The core reset's minimum is now 80
+ns, 8 `clk` cycles and 3 `ring_clk` cycles (specification, Resets), and a
+transfer closes five `ring_clk` cycles after its load instead of three. The
+testbench sweeps the core reset's fall across a `THRESHOLD` write, one
+`clk` cycle at a time at 20 ns and 12 at a time at 62 ns, and checks the
+read-back and the result frame; the same sweep fails on release 1.2's RTL
+(`runs/release-7.rst`). Function, ports, outline, register map and frame
+are otherwise those of release 1.2, and the thresholds still compare
+strictly (`score > THRESHOLD[i]`). The layout was built anew, and the pins
+lie at new positions along their edges (integration notes, Outline and
+pins).
 
-New in 1.2: idle power is recovered at its cause. In release 1.1 the idle
-workload took 14.7% of full-load cell power, 83% of it in the clock tree above
-the clock gates, which switches whatever the gates do (`runs/power-2.rst`).
-The RTL now has a unit clock gate for each column and one for the
-configuration registers, above their leaf gates, and the flow balances the
-column branches below their leaf gates (`runs/cts-5.rst`). Idle cell power
-fell from 3.167 to 1.318 mW, 6.1% of full load (at most 10%), full load from
-21.603 to 21.454 mW and fill from 77.0% to 74.9% of full load. The change was
-written into the specification's Clocking section and reviewed there before
-the RTL (R19 to R26 of the design review). Function, outline, ports, pins and
-the hand-off views are as in release 1.1; the mean insertion delay of `clk`
-is 67 ps longer at the slow corner (see the integration notes).
+Release 1.3, the inclusive thresholds (`score >= THRESHOLD[i]`) as a
+functional ECO on release 1.2's routed database, is deferred and not in
+this release. Its patch and ECO scripts stay in `eco/`, outside the build
+and CI; they run at commit 37339c5 on a layout of release 1.2 (bc994b7).
+Their one trial, threshold-1, missed sign-off's routing check and the kit's
+deck between wires that the ECO routed and kept ones (`runs/threshold-1.rst`),
+and two of the rows in `signoff/pending` are that trial's. Release 1.2 itself
+was signed off in release-5 at bc994b7 (`runs/release-5.rst`).
 
 Majuro-ADT is the anomaly-detection autoencoder trigger engine of a Level-1
 global trigger ASIC. Every LHC crossing it takes the 16 objects of the object
@@ -53,63 +55,71 @@ The integration notes (`doc/integration.rst`) tell a chip team how to use it.
 
 ![Layout of majuro_adt](runs/layout.png)
 
-The picture is release-5's final layout (bc994b7), the standard cells
+The picture is release-7's final layout (7010f76), the standard cells
 coloured by unit, without routing, drawn by `scripts/layout_picture.py`.
 
-release-5 ran `make signoff SIGNOFF_FLAGS="--record -j 6"` in a clean clone
-of bc994b7, with `signoff run --release`, `make handoff` and `make proofs`
-beside it in the same clone (`runs/release-5.rst`). Up to the ECO's first
-pass it wrote the same databases as release-4, byte for byte where compared;
-the ECO's second pass made 22 clock-trim swaps where release-4's made two.
-The commits after bc994b7 change only run records and documents.
-The RTL of release 1.1 was frozen at commit
-e6fb1b8, and release 1.2 changes it at 7fbffd4 for the unit clock gates.
-The die is 234.792 x 119.88 um (28,147 um2, goal at most 28,200) with a core
-of 229.392 x 114.48 um (26,261 um2).
+The RTL of release 1.1 was frozen at commit e6fb1b8; release 1.2 changes it
+at 7fbffd4 for the unit clock gates, and release 1.2.1 at 31dd304 for the
+ring node. The die is 234.792 x 119.88 um (28,147 um2, goal at most 28,200)
+with a core of 229.392 x 114.48 um (26,261 um2).
 
 ## Targets and results
 
-Every figure is from release-5: `signoff` figures from its `--release` run,
+Every figure is from release-7: `signoff` figures from its `--release` run,
 the rest from the own scripts on its final layout.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +9.7 ps worst setup slack; TNS 0 | `signoff` slack |
-| Hold at FF, 8 ps uncertainty | slack at least 0, and at least the flow's 8 ps margin | +8.2 ps, from `u_activation/gen_hidden1[0].bank[19]` into a scan input; at least 8 ps at every corner and in both modes | `signoff` slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.891 ns, setup slack at least 0 | +24.0 ps worst setup slack, from `u_config/address[9]` into a normalizer slot's clock-gate enable; TNS 0 | `signoff` slack |
+| Hold at FF, 8 ps uncertainty | slack at least 0, and at least the flow's 8 ps margin | +8.6 ps, from `gen_column[0].u_column/accumulate_select` into a scan input; at least 8 ps at every corner and in both modes | `signoff` slack |
 | Throughput | one score every 28 cycles | 28 cycles per score | `signoff` bench, `+test=workload` |
 | Latency, first beat to algorithm bits | at most 84 cycles, equal for every event | 69 cycles, spread 0 | `signoff` bench, `+test=workload` |
-| Cells | about 50,000; ceiling 100,000 | 72,094 at synthesis, 74,458 placed and routed (no tap or fill) | `scripts/cell_shares.tcl` |
-| Utilization | 54% at the start | 59.3% final (cells with taps and SRAMs) | `scripts/utilization.tcl` |
+| Cells | about 50,000; ceiling 100,000 | 71,969 at synthesis (8 of them SRAMs), 74,801 standard cells placed and routed (no tap or fill) | `scripts/cell_shares.tcl`, `signoff` |
+| Utilization | 54% at the start | 59.4% final (cells with taps and SRAMs) | `scripts/utilization.tcl` |
 | Die area (goal at RTL freeze) | at most 28,200 um2 | 28,147 um2 | `signoff` goals |
 | Outline | about 2:1, long side east-west | 2.00:1 (core) | `scripts/check_floorplan.tcl` |
 | Signal and supply layers | signals M1 to M7, supplies M8 and M9 | signals end on M7; M8 ring and M9 straps | `signoff` routing |
-| SLVT share | at most 35% of cells | 29.1% synthesized, 23.6% final; no SLVT flop or clock buffer | `scripts/cell_shares.tcl` |
-| Gated flops | at least 90% | 99.3% synthesized, 99.3% final | `scripts/cell_shares.tcl` |
-| Full-load cell power | no higher than release 1.1's 21.603 mW | 21.454 mW | `scripts/power_workloads.sh` |
-| Idle power against full load | at most 10% | 6.1% (1.318 of 21.454 mW cell power); no unit gate passes an edge in the idle window | `scripts/power_workloads.sh` |
-| Fill-pattern power against full load | at most 80% | 74.9% (16.068 of 21.454 mW) | `scripts/power_workloads.sh` |
-| Static IR drop per rail, 3.5 mW per SRAM | at most 3% | 1.20% on VDD (8.4 mV), 1.11% on VSS, at 73.2 mW in all, fed at the M9 pins | `signoff` ir |
-| `clk` tree at SS | skew at most 44.55 ps (own target) | skew 39.9 ps (28.3 ps at FF), insertion 451.6 ps mean at the flops; SRAM clocks 24.4 to 74.8 ps ahead of their weight registers, each below its column's unit gate; 3,092 tree cells; 966 hold buffers, none on SRAM inputs | `scripts/clock_report.tcl` |
-| Clock tree at sign-off | pin slew at most 60 ps, port register skew at most 44.55 ps | 41.1 ps, 21.0 ps | `signoff` clocks |
+| SLVT share | at most 35% of cells | 29.0% synthesized, 23.4% final; no SLVT flop or clock buffer | `scripts/cell_shares.tcl` |
+| Gated flops | at least 90% | 99.3% synthesized (7,485 of 7,538), 99.3% final (7,443 of 7,496) | `scripts/cell_shares.tcl` |
+| Full-load cell power | no higher than release 1.1's 21.603 mW | **missed**: 21.671 mW (release 1.2: 21.454 mW) | `scripts/power_workloads.sh`: FAIL |
+| Idle power against full load | at most 10% | 6.3% (1.372 of 21.671 mW cell power); no unit gate passes an edge in the idle window | `scripts/power_workloads.sh` |
+| Fill-pattern power against full load | at most 80% | 74.9% (16.241 of 21.671 mW) | `scripts/power_workloads.sh` |
+| Static IR drop per rail, 3.5 mW per SRAM | at most 3% | 1.16% on VDD (8.1 mV), 1.06% on VSS, at 73.4 mW in all, fed at the M9 pins | `signoff` ir |
+| `clk` tree at SS | skew at most 44.55 ps (own target) | **missed**: skew 52.2 ps (46.0 ps at FF), insertion 477.9 ps mean at the flops; SRAM clocks 51.7 to 89.5 ps ahead of their weight registers, each below its column's unit gate; 3,348 tree cells; 1,091 hold buffers, none on SRAM inputs | `scripts/clock_report.tcl`: FAIL on the skew; the rest read with that one test turned into a message |
+| Clock tree at sign-off | pin slew at most 60 ps, port register skew at most 44.55 ps | 43.0 ps, 25.3 ps | `signoff` clocks |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the other three proved harmless (`make proofs`, `runs/mutants-1.rst`) | `signoff` mutants |
 | Unit clock gates | every leaf enable and valid-bit change opens its unit gate | proved on the column and configuration modules, two controls failing | `make proofs` |
-| Scan | 16 chains, SRAMs untouched in shift | 16 chains (15 x 486 or 487 on `clk`, 187 on `ring_clk`) flushed; 2,048 SRAM words unchanged | `scripts/scan_shift.sh` |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written and checked (33 items; model port timing within 0.00 ps of flat timing) | `make handoff` |
+| Scan | 16 chains, SRAMs untouched in shift | 16 chains (15 x 486 or 487 on `clk`, 189 on `ring_clk`, 7,492 flops) flushed; 2,048 SRAM words unchanged | `scripts/scan_shift.sh` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written and checked (33 items; model port timing within 0.00 ps of flat timing at each corner) | `make handoff` |
 
 ## Workload power
 
 Cell power and the SRAMs' power come from `scripts/power_workloads.sh` at
 the typical corner with the final parasitics, and each workload's activity
-from a simulation of the final netlist (release-5). The SRAM figures rest on
+from a simulation of the final netlist (release-7). The SRAM figures rest on
 the SRAM's typical-only view, so they are estimates. Sign-off's IR analysis
 adds 3.5 mW for each SRAM on top of its view's own power (`runs/power-1.rst`).
 
 | Workload | Cells (mW) | Against full | SRAMs, estimate (mW) | Total (mW) |
 |---|---|---|---|---|
-| full | 21.454 | 100% | 23.713 | 45.167 |
-| fill | 16.068 | 74.9% | 17.814 | 33.882 |
-| idle | 1.318 | 6.1% | 1.031 | 2.349 |
+| full | 21.671 | 100% | 23.696 | 45.366 |
+| fill | 16.241 | 74.9% | 17.801 | 34.041 |
+| idle | 1.372 | 6.3% | 1.031 | 2.402 |
+
+Full-load cell power is over release 1.1's 21.603 mW, which release 1.2 met
+at 21.454 mW (release-5). The part table of `scripts/power_workloads.sh`
+puts the difference in the clock tree that the flow built on the new
+placement: below the gates 2,468 cells and 3.970 mW at full load against
+2,222 cells and 3.835 mW in release-5, the balancing buffers above the gates
+354 cells and 0.698 mW against 340 and 0.645 mW, while the gated flops
+(5.243 against 5.253 mW) and the logic (10.824 against 10.795 mW) are
+nearly unchanged. The ring node's two new flops sit on `ring_clk`, whose
+flops and tree take 0.003 mW.
+
+The table below is release-5's (release 1.2) against release 1.1, by the
+tool's groups, as recorded in `runs/release-5.rst`; it shows where release
+1.2 gained, and was not run again on release-7.
 
 Cell power by group against release 1.1 (release-2), from the tool's group
 table of each workload, written by `scripts/power_compare.py`. The clock
@@ -160,19 +170,15 @@ It checks the reference model and the generated cases, runs `signoff` on the
 testbench (design, bench, coverage and mutants), the four-state reset
 simulation, the flow through global placement with its constraint and
 floorplan checks, the gated-flop and SLVT shares of the synthesized netlist,
-and `signoff run --early` on the placed database. It also applies release
-1.3's patch to a copy and checks that copy's model, cases and testbench
-(design and bench). It takes about 20 minutes.
-`make signoff` takes about five hours on eight threads. In release-5 it
-took 4 hours 17 minutes in all, and the flow to the final GDS 3 hours 42
-minutes of that: 1 hour 52 minutes to the final report of the routed
-database, 1 hour 35 minutes of it in detailed routing (24.9 GB), and
-1 hour 50 minutes in the ECO stage, which routed the whole design again for
-three hold buffers (28.3 GB at the router's peak). Sign-off took 28 minutes
-and the own measurements 8. The threshold ECO adds about an hour: its stage
-took 17.7 minutes in threshold-1 (8.3 GB at the router's peak), its
-sign-off 29 minutes and its own measurements 8. `make handoff` took 8 minutes, and
-`make proofs` 9 minutes with `make -j 4` beside the flow.
+and `signoff run --early` on the placed database. It takes about 20 minutes.
+`make signoff` takes about five and a half hours on eight threads. In
+release-7 the flow to the final GDS took 4 hours 59 minutes: 2 hours 38
+minutes to the final report of the routed database, 2 hours 12 minutes of
+it in detailed routing (25.8 GB), and 2 hours 22 minutes in the ECO stage,
+whose first pass routed the whole design again for its hold buffers.
+Sign-off took 41 minutes with `--record` and `--release` side by side, and
+the own measurements about 13 minutes. `make handoff` took 16 minutes beside sign-off, and
+`make proofs` 13 minutes with `make -j 4` beside the flow.
 
 | Target | What it does |
 |---|---|
@@ -180,16 +186,12 @@ sign-off 29 minutes and its own measurements 8. `make handoff` took 8 minutes, a
 | `make function` | design, bench, coverage and mutants |
 | `make flow-place` | ORFS from synthesis to detailed placement |
 | `make flow-all` | every stage to the final GDS, through the two ECO passes |
-| `make signoff` | a clean rebuild of every stage and of the threshold ECO, then `signoff` and the own measurements on both |
-| `make threshold-copy` | the release 1.3 copy in `build/threshold`: release 1.2's sources with `eco/threshold.patch` applied |
-| `make threshold-function` | design, bench, coverage and mutants of the release 1.3 copy |
-| `make threshold-layout` | the release 1.3 copy, its synthesis, its new cones and the ECO stage on release 1.2's final database |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner of release 1.3 in `build/handoff`, then their check; `make handoff-1.2` writes release 1.2's into `build/handoff-1.2` |
+| `make signoff` | a clean rebuild of every stage, then `signoff` and the own measurements |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner in `build/handoff`, then their check |
 | `make proofs` | SBY proofs for the three mutants that no testbench run catches and for the unit clock gates' enables, and five controls that must fail |
 | `make layout-picture` | `build/layout.png` from the final database: standard cells by unit, the SRAMs and the pin groups, without routing |
 
-A release passes `SIGNOFF_FLAGS=--release` to `make signoff-run` and
-`make threshold-signoff-run`.
+A release passes `SIGNOFF_FLAGS=--release` to `make signoff-run`.
 
 `build/` holds every result and is not committed; make it a link to a folder
 with room (about 30 GB for a full run).
@@ -212,9 +214,9 @@ with room (about 30 GB for a full run).
 | `model/` | the bit-exact reference model, its self-check and the case generator |
 | `tests/cases/` | cases written by `model/gen_cases.py` (generated; do not edit) |
 | `flow/` | ORFS settings, hooks and the constraints of the `func` and `shift` modes |
-| `eco/` | release 1.3's patch and its generator, and the threshold ECO's scripts |
+| `eco/` | the deferred threshold ECO (release 1.3's patch, its generator and the ECO's scripts), outside the build and CI; they run at 37339c5 |
 | `scripts/` | own measurements and checks |
-| `signoff/` | sign-off configurations of release 1.2 and release 1.3, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, that of the deferred threshold ECO, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table, run records and the layout picture |
 
@@ -248,12 +250,27 @@ and needs no script of its own.
 
 Signed off means SIGNOFF PASS from `signoff` and every own script passing.
 release-5 (release 1.2) and release-2 (release 1.1) are signed off in that
-sense, `--release` included. `signoff/pending` holds only the two rows of
-release 1.3's trial. Still open:
+sense, `--release` included. release-7 (release 1.2.1) is not: two own
+scripts fail on it. `signoff/pending` holds those two rows and the two rows
+of release 1.3's trial. Still open:
+
+- **`clk` skew** (`clk_skew`): 52.2 ps at the slow corner against the own
+  target of 44.55 ps in release-7 (`runs/release-7.rst`). Once routed the
+  branches spread to 74.6 ps and the ECO's trim found three swaps; the
+  latest flops are the capture and sequencer registers behind LVT buffers
+  that the trim cannot speed up. release-5 met it (39.9 ps) on another
+  placement with the same flow. This is the first run of the flow that
+  misses it after the trim was mended; the next step is to read the tree
+  as built on this placement before routing.
+- **Full-load cell power** (`full_power`): 21.671 mW against release 1.1's
+  21.603 mW in release-7; release-5 gave 21.454 mW. The 0.217 mW over
+  release-5 is nearly all in the clock tree that the flow built on the new
+  placement (2,468 cells below the gates against 2,222, and 354 balancing
+  buffers against 340).
 
 - **DRC sample**: each sign-off run checks a sample of the die's windows with
-  the kit's deck (58 of 288; 22,217 markers in 19 rules that stock blocks also
-  break are not judged in release-5).
+  the kit's deck (58 of 288; 22,899 markers in 19 rules that stock blocks also
+  break are not judged in release-7).
 - **The router's ECO on kept wires**: the markers that the router's ECO
   met on wires that it had finished clean come from the clock nets' pin
   vias, whose taper the router loses when it reads the database back and
@@ -262,18 +279,18 @@ release 1.3's trial. Still open:
   route on release-5's database still stopped in its first pass on a pin of
   an untouched scan-enable net (DRT-1231), for a reason not found. The
   timing ECO therefore still routes the whole design again when it adds a
-  cell (about 1 hour 40 minutes for three hold buffers in release-5), and
+  cell (2 hours 14 minutes for its first pass in release-7), and
   the threshold ECO routes its changed nets in a scratch database with
   every kept wire held as special wiring instead.
 
-- **Release 1.3's route**: the threshold ECO routes its changed nets in a
-  scratch database with every kept wire held as special wiring, and the
-  router's checks there leave out corner spacing and end-of-line rules
-  against held wires. threshold-1 therefore misses sign-off's routing check
-  (110 markers) and the kit's deck (18), and further rounds and double
-  spacing did not clear them (`runs/threshold-1.rst`). The stage's own
-  check (`eco/threshold_check.tcl`) lists such markers on the new wires
-  before the database is filled.
+- **Release 1.3, deferred**: the inclusive thresholds are not in this
+  release. Their ECO routes its changed nets in a scratch database with
+  every kept wire held as special wiring, and the router's checks there leave
+  out corner spacing and end-of-line rules against held wires, so its one
+  trial, threshold-1 on release-5's database, missed sign-off's routing check
+  (110 markers) and the kit's deck (18) (`runs/threshold-1.rst`). Those two
+  rows stand in `signoff/pending`. The ECO was written for release 1.2's
+  layout and runs at 37339c5; it has not been brought to release 1.2.1.
 
 Weaknesses that stay listed:
 
@@ -281,7 +298,12 @@ Weaknesses that stay listed:
   walk (47 to 50 words a column), not all 2,048 weight words, to keep the
   testbench within its time budget.
 - The testbench loads each case's configuration with `ring_clk` at 2.2 ns; the
-  handshake cases, the reset sweeps and the power run use 20 ns.
+  handshake cases, the reset sweeps and the power run use 20 ns, and the
+  sweep of the core reset across a transfer also runs at 62 ns. Slower ring
+  clocks, which the specification allows, were only probed, with a copy of
+  the testbench outside the repository at 119 and 250 ns: the sweep passed
+  there, and with `rst_n` held 1.5 `ring_clk` cycles in place of 3 it failed,
+  which is why the core reset's minimum counts ring cycles.
 - Three mutants survive the testbench. Column 1's accumulator select
   inverted is proved equivalent at module level; column 0's `tree_valid`
   reset to 1 and a bias register's clock gate on the other edge are proved
@@ -294,35 +316,39 @@ Weaknesses that stay listed:
   power, so its IR figure counts each SRAM at about 6.5 mW.
 - M8 is a ring in the die margin rather than straps across the core, because
   M8 straps over the rows blocked the via stacks from M9 to the rails.
-- The design has 74,458 cells (release-5) against the plan's estimate of about 50,000;
+- The design has 74,801 cells (release-7) against the plan's estimate of about 50,000;
   eight columns are still the nearest choice (runs/synth-1.rst).
 - The proof wrappers in `tests/formal/` repeat the port lists of the RTL
   modules they wrap, because the solver's free inputs must be ports of its
   top, and `duplicates` reports them.
-- Sign-off's `clock_skew_ns` figure (101.1 ps in release-5) is the largest
+- Sign-off's `clock_skew_ns` figure (106.1 ps in release-7) is the largest
   spread of any one clock's register arrivals, taken midway between early
   and late, with the SRAM clock pins left out. It belongs to the `ring_clk`
   registers at the slow corner, whose flops outside its two clock gates come
   about 100 ps ahead of the gated ones, since the tree builder does not delay
   them. At 20 ns this costs nothing at sign-off.
 - The flow's hold repair still leaves paths short after routing. In
-  release-5, as in release-4, the routed design came out at +0.9 ps, and
-  after the ECO's swaps three `west_*` capture paths stayed under the 8 ps
-  margin, so the ECO added three hold buffers and routed the design again.
-  The flow's view ended at +6.8 ps and sign-off's at +8.2 ps. A flow margin of 18 ps in place
-  of 10 took 3,364 hold buffers at the clock tree stage against 783, and was
-  not taken.
-- The unit-gate enables have little setup to spare before routing (+2.7 ps
-  after the tree and +3.6 ps at global routing in release-4 and release-5, on a column's
-  unit gate and a configuration leaf gate); at sign-off the worst setup slack
-  is +9.7 ps.
-- The `clk` skew is met only after routing, by the ECO's clock trim:
-  the branches balanced on placement estimates spread to 53.9 ps once
-  routed, and 22 threshold-voltage swaps of early branches brought that to
-  39.9 ps (`runs/release-5.rst`). The late end, the normalizer's and
-  activation's banks behind chains of LVT balancing buffers, cannot be sped
-  up by the trim, since the tree takes no SLVT. Balancing those chains in
-  RVT, or on global-route parasitics, was not tried.
+  release-7 the routed design came out at +2.2 ps; after the ECO's 19 hold
+  swaps 11 endpoints, most of them `u_capture/beat_data` capture paths,
+  stayed under the 8 ps margin (the worst at 4.3 ps), so the ECO added
+  hold buffers and routed the design again (2 h 14 min for the pass). The
+  flow's view ended at +7.4 ps. A flow margin of 18 ps in place of 10 took
+  3,364 hold buffers at the clock tree stage against 783, and was not
+  taken.
+- Setup has little to spare before routing: +7.6 ps after the tree and
+  +7.7 ps at global routing in release-7, where the worst paths before the
+  flow's repair end on the enables of the columns' unit clock gates.
+- The `clk` skew is met only after routing, by the ECO's clock trim, and in
+  release-7 it is not met (`signoff/pending`, `clk_skew`): the branches
+  balanced on placement estimates spread to 74.6 ps once routed, and the
+  trim found three swaps (52.2 ps). The latest flops are the capture and
+  sequencer registers (`u_capture`, `u_sequencer`: 100 flops above
+  497.4 ps, the latest at 505.0 ps), behind LVT buffers that the trim cannot
+  speed up, since the tree takes no SLVT; the earliest are branches of
+  columns 7, 3 and 0. release-5 (release 1.2) reached 39.9 ps with the same
+  flow, where the latest were the normalizer's and activation's banks.
+  Balancing the branches on global-route parasitics, or in RVT, was not
+  tried.
 - The release-1.1 figures of 2,079 tree cells and 669 hold buffers missed
   buffers named inside modules; counted again with the current
   `scripts/clock_report.tcl` on release-2's layout they are 2,206 and 763,
