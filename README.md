@@ -257,8 +257,10 @@ of release 1.3's trial. Still open:
 - **`clk` skew** (`clk_skew`): 52.2 ps at the slow corner against the own
   target of 44.55 ps in release-7 (`runs/release-7.rst`). Once routed the
   branches spread to 74.6 ps and the ECO's trim found three swaps; the
-  latest flops are the capture and sequencer registers behind LVT buffers
-  that the trim cannot speed up. release-5 met it (39.9 ps) on another
+  latest flops are the capture and sequencer registers (58 and 40 of the
+  100 flops above 497.4 ps; the latest, `u_score/squares_ready`, at
+  505.0 ps), behind LVT buffers that the trim cannot speed up; the earliest
+  are branches of columns 7, 3 and 0. release-5 met it (39.9 ps) on another
   placement with the same flow. This is the first run of the flow that
   misses it after the trim was mended; the next step is to read the tree
   as built on this placement before routing.
@@ -338,17 +340,11 @@ Weaknesses that stay listed:
 - Setup has little to spare before routing: +7.6 ps after the tree and
   +7.7 ps at global routing in release-7, where the worst paths before the
   flow's repair end on the enables of the columns' unit clock gates.
-- The `clk` skew is met only after routing, by the ECO's clock trim, and in
-  release-7 it is not met (`signoff/pending`, `clk_skew`): the branches
-  balanced on placement estimates spread to 74.6 ps once routed, and the
-  trim found three swaps (52.2 ps). The latest flops are the capture and
-  sequencer registers (`u_capture`, `u_sequencer`: 100 flops above
-  497.4 ps, the latest at 505.0 ps), behind LVT buffers that the trim cannot
-  speed up, since the tree takes no SLVT; the earliest are branches of
-  columns 7, 3 and 0. release-5 (release 1.2) reached 39.9 ps with the same
-  flow, where the latest were the normalizer's and activation's banks.
-  Balancing the branches on global-route parasitics, or in RVT, was not
-  tried.
+- The `clk` skew is met only after routing, by the ECO's clock trim, which
+  can slow early branches but not speed up late ones, since the tree takes
+  no SLVT. In release-5 it brought 53.9 ps to 39.9 ps; in release-7 it did
+  not reach the target (open item `clk_skew` above). Balancing the branches
+  on global-route parasitics, or in RVT, was not tried.
 - The release-1.1 figures of 2,079 tree cells and 669 hold buffers missed
   buffers named inside modules; counted again with the current
   `scripts/clock_report.tcl` on release-2's layout they are 2,206 and 763,
