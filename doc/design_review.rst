@@ -52,7 +52,8 @@ named.
      - serious
      - Held word, result and status have no reset; resets clear only the
        request, the acknowledge and control; an update during an open
-       transfer is answered ``BUSY``; the all-zero frame is a no-op. The ring
+       transfer is refused (interface document, Handshake); the all-zero
+       frame is a no-op. The ring
        side loads the result after two samples of the acknowledge with no core
        reset seen, and keeps the request high two edges past the load, until
        the reset-state samples of the edge before the load and of the load

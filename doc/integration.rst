@@ -13,35 +13,28 @@ Figures are those of release-7, the run of release 1.2.1, unless a table
 names an earlier run. Release 1.2 kept the ports, pins, outline, supply
 straps and views of release 1.1, and added unit clock gates inside the
 macro, which lengthen the clock insertion delay and cut the idle power.
-Release 1.2.1 changes the ring node only, and its layout was built anew
-from synthesis. The figures are collected in the tables marked with the
-run, and each is taken from the final layout unless the table says
-otherwise.
+The figures are collected in the tables marked with the run, and each is
+taken from the final layout unless the table says otherwise.
 
 Release 1.2.1
 -------------
 
-Release 1.2.1 repairs the ring node's handshake. In release 1.2 a core reset
-that came up in the two ``ring_clk`` cycles before a result load was not yet
-seen by the ring side, which loaded the result and dropped the request while
-the core was in reset, so that a parameter write answered ``OK`` was lost.
-The ring side now keeps the request high two edges past the load, until it
-has seen the core's reset state at the edge before the load and at the load
-edge; a core reset there keeps the request high, and the core carries the
-command out again after the reset (interface document, Handshake;
-specification, Resets). For the chip this changes three things:
+Release 1.2.1 changes the ring node's handshake (interface document,
+Handshake; specification, Resets). The function, ports, register map and
+frame are otherwise those of release 1.2, and the thresholds still compare
+strictly (``score > THRESHOLD[i]``). For the chip this changes three things:
 
 * Hold ``rst_n`` low for 3 ``ring_clk`` cycles as well as 80 ns and 8 ``clk``
   cycles (see Resets and start-up).
 * A transfer closes 5 ``ring_clk`` cycles after its result load, not 3: an
-  update in the first four cycles after the load is answered ``BUSY``.
+  update in the first four cycles after the load is answered ``BUSY``,
+  unless a core reset reopens the transfer.
 * After a core reset a result can load a second time; compare the command
   and address of each result with the command that you applied.
 
-The thresholds still compare strictly (``score > THRESHOLD[i]``). The layout
-is built anew from synthesis, so take every view again. The pins keep their
-edges and layers, but the pin placer put them at new positions along the
-edges (section Outline and pins): the ``clk`` pin, for one, is at
+The layout is built anew from synthesis, so take every view again. The pins
+keep their edges and layers, but the pin placer put them at new positions
+along the edges (section Outline and pins): the ``clk`` pin, for one, is at
 x 205.440 um, where the table of earlier releases gave x 214.752 um.
 
 Views

@@ -262,12 +262,13 @@ Handshake
    * - no transfer open and the core not in reset
      - bits 81:0 are copied to the holding register and the request rises
        (accepted)
-   * - a request is high and its result has not loaded
+   * - a request is high and its result has not loaded, or has not loaded
+       again since a core reset reopened the transfer (see below)
      - refused: the refused flag is set and the frame is dropped; the pending
        result later loads with refused = 1
-   * - the result has loaded and the request is still high (the two edges
-       after the load), or the request has fallen but the acknowledge is
-       still seen high
+   * - the result has loaded and the request is still high at edge *k* + 1,
+       or at edge *k* + 2 unless edge *k* + 1 saw a core reset, or the
+       request has fallen but the acknowledge is still seen high
      - refused: done = 1, refused = 1 and status ``BUSY`` are written into the
        register at once; the other bits stay as shifted in
    * - the core is in reset, no request is high and no acknowledge is seen
@@ -292,10 +293,13 @@ and *k* + 2, which act on the reset-state samples of edges *k* - 1 and *k*:
 * If neither shows a core reset, the request falls at edge *k* + 2. The core
   then drops its acknowledge, and the transfer is closed at edge *k* + 5, where
   the ring side acts on the first sample of it low.
-* If either shows a core reset, the transfer stays open and the request stays
-  high. The core carries the command out again once it leaves reset, and its
-  result loads again by the same rule, in place of whatever the shift register
-  holds then, with refused = 1 if an update was refused meanwhile.
+* If either shows a core reset, the transfer reopens at the edge that sees
+  it: the request stays high, an update at that edge is answered ``BUSY``, and
+  an update at a later edge sets the refused flag, as while a request is high
+  and its result has not loaded. The core carries the command out again once
+  it leaves reset, and its result loads again by the same rule, in place of
+  whatever the shift register holds then, with refused = 1 if an update was
+  refused meanwhile.
 
 The result is never loaded while ``ring_shift`` is high, so a stream that
 passes through the node is never disturbed, even during a long core reset.
@@ -305,11 +309,11 @@ this rule and is listed in the specification, section Resets.
 A command takes 4 ``ring_clk`` cycles from ``ring_update`` to the result load
 when ``ring_shift`` stays low, and the transfer closes 5 cycles after the load:
 an update in the first four cycles after the load is answered ``BUSY``, and
-one from the fifth on is accepted. Because every frame that
-you shift in carries done = 0, you should poll: shift 96 bits (the next
-command, or an all-zero frame) and look at the frame that comes out. Until done
-is 1 the command has not finished; pulse ``ring_update`` for a new command only
-after done has been seen. A frame that comes out with refused = 1 belongs to
+one from the fifth on is accepted, unless a core reset reopens the transfer.
+Because every frame that you shift in carries done = 0, you should poll:
+shift 96 bits (the next command, or an all-zero frame) and look at the frame
+that comes out. Until done is 1 the command has not finished; pulse
+``ring_update`` for a new command only after done has been seen. A frame that comes out with refused = 1 belongs to
 the earlier command, and the command that you applied meanwhile was dropped:
 apply it again. After a core reset a result can load a second time, over a
 frame that you have shifted in, so check the command and address of each

@@ -9,8 +9,8 @@ from synthesis to the ECO's GDS, and none was taken from an earlier run.
 six jobs each in the same clone at the same commit, with the own
 measurements beside them (each target of ``make measure`` by itself, since
 ``scripts/clock_report.tcl`` failed), then ``make exception-endpoints``,
-``make layout-picture`` and ``make handoff``. The clone had the locked
-limits beside it. The flow took 4 h 59 min from synthesis to the ECO's GDS.
+``make layout-picture`` and ``make handoff``. The clone had no locked
+limits beside it (section Sign-off). The flow took 4 h 59 min from synthesis to the ECO's GDS.
 
 Release 1.2.1 differs from release 1.2 (bc994b7) in the ring node only
 (31dd304): the RTL, flow scripts, constraints and ``design.json`` of
@@ -32,8 +32,10 @@ parameter write answered ``OK`` was lost. At 31dd304 the request stays high
 two edges past the load (``closing``, ``closing_last``), until the samples
 taken at the edge before the load and at the load edge are seen; a core
 reset in either keeps the request high, so the core carries the command out
-again after its reset. Updates in those two edges are answered ``BUSY``, and
-a transfer closes five ``ring_clk`` cycles after its load instead of three.
+again after its reset. Updates in those two edges are answered ``BUSY``,
+except at the second when the first has seen a core reset (then the refused
+flag is set), and a transfer closes five ``ring_clk`` cycles after its load
+instead of three.
 
 The testbench's run ``+test=resets`` sweeps the core reset's fall across a
 ``THRESHOLD`` write, one ``clk`` cycle at a time over five ring cycles at

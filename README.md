@@ -17,24 +17,10 @@ on full-load cell power (21.671 mW against release 1.1's 21.603 mW). Release
 misses stand in `signoff/pending`, and release 1.2 (release-5, bc994b7)
 remains the last release with every own target met.
 
-New in 1.2.1: the ring node's handshake is repaired. In release 1.2 a core
-reset that came up in the two `ring_clk` cycles before a result load was not
-yet seen by the ring side, which loaded the result and dropped the request
-while the core was in reset, so a parameter write answered `OK` was lost.
-The ring side now keeps the request high two edges past the load, until the
-core's reset state at the edge before the load and at the load edge has
-been seen, and the core carries a command caught there out again after its
-reset (interface document, Handshake). The core reset's minimum is now 80
-ns, 8 `clk` cycles and 3 `ring_clk` cycles (specification, Resets), and a
-transfer closes five `ring_clk` cycles after its load instead of three. The
-testbench sweeps the core reset's fall across a `THRESHOLD` write, one
-`clk` cycle at a time at 20 ns and 12 at a time at 62 ns, and checks the
-read-back and the result frame; the same sweep fails on release 1.2's RTL
-(`runs/release-7.rst`). Function, ports, outline, register map and frame
-are otherwise those of release 1.2, and the thresholds still compare
-strictly (`score > THRESHOLD[i]`). The layout was built anew, and the pins
-lie at new positions along their edges (integration notes, Outline and
-pins).
+New in 1.2.1 is the ring node's handshake; the integration notes, section
+Release 1.2.1, state what it changes for a chip. Function, ports, outline,
+register map and frame are otherwise those of release 1.2. The layout was
+built anew from synthesis.
 
 Release 1.3, the inclusive thresholds (`score >= THRESHOLD[i]`) as a
 functional ECO on release 1.2's routed database, is deferred and not in
