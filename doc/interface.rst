@@ -295,11 +295,10 @@ and *k* + 2, which act on the reset-state samples of edges *k* - 1 and *k*:
   the ring side acts on the first sample of it low.
 * If either shows a core reset, the transfer reopens at the edge that sees
   it: the request stays high, an update at that edge is answered ``BUSY``, and
-  an update at a later edge sets the refused flag, as while a request is high
-  and its result has not loaded. The core carries the command out again once
-  it leaves reset, and its result loads again by the same rule, in place of
-  whatever the shift register holds then, with refused = 1 if an update was
-  refused meanwhile.
+  an update at a later edge sets the refused flag (table above). The core
+  carries the command out again once it leaves reset, and its result loads
+  again by the same rule, in place of whatever the shift register holds then,
+  with refused = 1 if an update was refused meanwhile.
 
 The result is never loaded while ``ring_shift`` is high, so a stream that
 passes through the node is never disturbed, even during a long core reset.
@@ -313,11 +312,12 @@ one from the fifth on is accepted, unless a core reset reopens the transfer.
 Because every frame that you shift in carries done = 0, you should poll:
 shift 96 bits (the next command, or an all-zero frame) and look at the frame
 that comes out. Until done is 1 the command has not finished; pulse
-``ring_update`` for a new command only after done has been seen. A frame that comes out with refused = 1 belongs to
-the earlier command, and the command that you applied meanwhile was dropped:
-apply it again. After a core reset a result can load a second time, over a
-frame that you have shifted in, so check the command and address of each
-result against the command that you applied.
+``ring_update`` for a new command only after done has been seen. A frame that
+comes out with refused = 1 belongs to the earlier command, and the command
+that you applied meanwhile was dropped: apply it again. After a core reset a
+result can load a second time, over a frame that you have shifted in, so
+check the command and address of each result against the command that you
+applied.
 
 Status codes
 ~~~~~~~~~~~~

@@ -326,7 +326,7 @@ Weaknesses that stay listed:
 - Setup has little to spare before routing: +7.6 ps after the tree and
   +7.7 ps at global routing in release-7, where the worst paths before the
   flow's repair end on the enables of the columns' unit clock gates.
-- The `clk` skew is met only after routing, by the ECO's clock trim, which
+- The `clk` skew rests on the ECO's clock trim after routing, which
   can slow early branches but not speed up late ones, since the tree takes
   no SLVT. In release-5 it brought 53.9 ps to 39.9 ps; in release-7 it did
   not reach the target (open item `clk_skew` above). Balancing the branches
